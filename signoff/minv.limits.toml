@@ -1,0 +1,73 @@
+# Lethem-MINV top: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.017
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 4.069
+uncertainty_ns = [0.120, 0.120]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.120, 0.120]
+
+[[timing.port]]
+name = ["gram_*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = ["inv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["func"]
+input_ns = [0.0, 1.830]
+output_ns = [0.0, 1.830]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[goal]]
+figure = "interval_lanes"
+value = "bench_interval_cycles * bench_lanes"
+max = 128
