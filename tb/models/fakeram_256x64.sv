@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the 256 x 64 SRAM
+// ============================================================================
+
+// Plain overwrite on write, and the read data register keeps its last value
+// while ce_in is low. The kit's own model ORs each write into the old word and
+// drives X when idle, so it must not be used.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
