@@ -134,6 +134,8 @@ module minv_feeder (
   logic       write_select_next;
   logic       release_buffer;
   logic       read_select;
+  logic       next_read;
+  logic       start_write;
   logic       new_ok;
 
   assign accept       = gram_tvalid & gram_ready;
@@ -156,7 +158,7 @@ module minv_feeder (
   // Reserved slots: a packet in reception, staged tones and tones in the ring
   assign reserved_next = {1'b0, reserved} + {6'd0, start_new} - {6'd0, drop_current} - {6'd0, drop_new} - {6'd0, slot_free};
 
-  assign full_next         = (full | ({1'b0, complete} << write_select)) & ~({1'b0, release_buffer} << read_select);
+  assign full_next         = (full | ({1'b0, complete} << write_select)) & ~({1'b0, start_write} << next_read);
   assign write_select_next = write_select ^ complete;
   assign new_ok            = enable & image_valid & ~image_pending & (reserved_next < 7'(SLOTS)) & ~full_next[write_select_next];
 
@@ -264,6 +266,7 @@ module minv_feeder (
   logic         beat2_first;
   logic         beat2_complete;
   logic         beat2_last;
+  logic [1:0]   beat2_chunk;
   logic         beat2_has_a;
   logic         beat2_buffer;
   logic [4:0]   beat2_exponent;
@@ -286,6 +289,7 @@ module minv_feeder (
       beat2_first      <= beat1_first;
       beat2_complete   <= beat1_complete;
       beat2_last       <= beat1_index == 4'd8;
+      beat2_chunk      <= (beat1_index < 4'd3) ? 2'd0 : (beat1_index < 4'd6) ? 2'd1 : 2'd2;
       beat2_has_a      <= has_a;
       beat2_buffer     <= beat1_buffer;
       beat2_exponent   <= beat1_exponent;
@@ -358,35 +362,44 @@ module minv_feeder (
   end
 
   // ---------------------------------------------------------------------------
-  // Staging: two shift registers of nine beats with diagonal A beside them
+  // Staging: two buffers of three shift chains, three beats each
   // ---------------------------------------------------------------------------
 
+  // A buffer takes the next packet once its write-out has begun: each chain is
+  // emptied before the new packet's beats reach it.
   logic         write_active;
   logic [3:0]   write_position;
-  logic [1:0]   shift_enable;
-  logic [1:0]   staging_clock;
-  logic [176:0] buffer_head [2];
+  logic [1:0]   write_chunk;
+  logic [176:0] chunk_head [2][3];
   logic [48:0]  diagonal_b [2];
 
+  assign write_chunk = (write_position < 4'd3) ? 2'd0 : (write_position < 4'd6) ? 2'd1 : 2'd2;
+
   for (genvar b = 0; b < 2; b++) begin : g_staging
-    assign shift_enable[b] = (beat2_valid & (beat2_buffer == 1'(b))) | (write_active & (read_select == 1'(b)));
+    for (genvar c = 0; c < 3; c++) begin : g_chunk
+      logic         shift_enable;
+      logic         chunk_clock;
+      logic [176:0] stage [3];
 
-    minv_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (shift_enable[b]),
-      .test_enable (test_mode),
-      .gated_clk   (staging_clock[b])
-    );
+      assign shift_enable = (beat2_valid & (beat2_buffer == 1'(b)) & (beat2_chunk == 2'(c))) | (write_active & (read_select == 1'(b)) & (write_chunk == 2'(c)));
 
-    logic [176:0] stage [9];
-    logic [48:0]  last_diagonal;
+      minv_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (shift_enable),
+        .test_enable (test_mode),
+        .gated_clk   (chunk_clock)
+      );
 
-    always_ff @(posedge staging_clock[b]) begin
-      for (int i = 0; i < 8; i++) begin
-        stage[i] <= stage[i+1];
+      always_ff @(posedge chunk_clock) begin
+        stage[0] <= stage[1];
+        stage[1] <= stage[2];
+        stage[2] <= {sum_a, beat2_data};
       end
-      stage[8] <= {sum_a, beat2_data};
+
+      assign chunk_head[b][c] = stage[0];
     end
+
+    logic [48:0] last_diagonal;
 
     always_ff @(posedge clk) begin
       if (beat2_valid && beat2_last && beat2_buffer == 1'(b)) begin
@@ -394,20 +407,19 @@ module minv_feeder (
       end
     end
 
-    assign buffer_head[b] = stage[0];
-    assign diagonal_b[b]  = last_diagonal;
+    assign diagonal_b[b] = last_diagonal;
   end
 
   // ---------------------------------------------------------------------------
   // Write-out: one position per cycle, rounded in two stages
   // ---------------------------------------------------------------------------
 
-  logic         start_write;
   logic [176:0] head;
 
   assign release_buffer = write_active & (write_position == 4'd8);
-  assign start_write    = full[read_select ^ release_buffer] & shift_valid[read_select ^ release_buffer] & (~write_active | release_buffer);
-  assign head           = buffer_head[read_select];
+  assign next_read      = read_select ^ release_buffer;
+  assign start_write    = full[next_read] & shift_valid[next_read] & (~write_active | release_buffer);
+  assign head           = chunk_head[read_select][write_chunk];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -430,7 +442,7 @@ module minv_feeder (
       for (int b = 0; b < 2; b++) begin
         if (beat3_complete && beat3_buffer == 1'(b)) begin
           shift_valid[b] <= 1'b1;
-        end else if (release_buffer && read_select == 1'(b)) begin
+        end else if (start_write && next_read == 1'(b)) begin
           shift_valid[b] <= 1'b0;
         end
       end

@@ -112,7 +112,7 @@ module minv_launcher
       end else if (issue) begin
         bank_request  <= 1'b0;
         read_position <= read_position + 4'd1;
-      end else if (active && read_position <= 4'd8 && tone_cycle + 8'd1 == 8'(4 * STEP) * {4'd0, read_position}) begin
+      end else if (active && read_position <= 4'd8 && tone_cycle + 8'd1 >= 8'(4 * STEP) * {4'd0, read_position}) begin
         bank_request <= 1'b1;
       end
 
