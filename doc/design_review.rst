@@ -1,0 +1,139 @@
+=========================
+Lethem-MINV Design Review
+=========================
+
+1. Findings
+===========
+
+The table below holds every finding of the reviews of the plan, with its fix
+and the test or run that covers it. A row is updated when the test or run
+that covers it lands, and a finding stays open until then. R1 to R11 come
+from the review of the plan, S1 to S4 from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A tone takes 4.5 words in each bank, so the last word of an even
+       slot also holds the first entry of the next odd slot. With both rings
+       full and one tone released, the next write to slot 0 overwrites the
+       first entry of tone 1 before it is read.
+     - high
+     - The shared word is written by read, merge and write. Both rings keep
+       56 slots.
+     - open: no run yet fills both rings and releases one tone at a time
+   * - R2
+     - The kit's SRAM model ORs each write into the old word and drives X
+       while ``ce_in`` is low, so tone 56 reads back as tone 0 OR tone 56.
+     - high
+     - Every simulation uses the project's own model with a plain
+       overwrite. The wrapper registers read data with a hold enable.
+     - open: the workload run past 56 tones, on RTL and netlists
+   * - R3
+     - A term is written and the core alone is reset. The core's copy
+       returns to its reset value while the register keeps the written one.
+     - high
+     - The register block sends its whole image after either reset.
+       ``gram_tready`` stays low after a core reset until the image has
+       arrived. The core takes an image only between tones.
+     - open: reset runs that write terms and check later tones
+   * - R4
+     - Four beats of a tone are accepted, the core alone is reset, and the
+       sender still holds beat 5. Every later tone is four beats off.
+     - high
+     - A packet that breaks the framing rules is dropped and counted. After
+       a core reset the feeder discards beats until the next start of packet
+       (see S1).
+     - open: a core reset in each beat of a packet, and a malformed-packet
+       run
+   * - R5
+     - A = B\ :sup:`H` B with B = I - 181 N has 16-bit entries and an inverse
+       near 2\ :sup:`105` of its scale. Seven exponent bits cannot hold it.
+     - high
+     - The chain exponent has 12 bits and the element index is implied.
+       ``inv_tuser`` has an 8-bit exponent, a pivot flag and a saturation
+       flag, and the model saturates with the flag.
+     - open: directed cases of that matrix, of the identity at both ends of
+       E, and of a clamped pivot
+   * - R6
+     - With one free output slot and the chain empty, a credit that counts
+       only launched tones lets the launcher send tones into a full output
+       ring.
+     - high
+     - The launcher starts a tone only when the output ring has a slot after
+       the tones in the chain and the collector are counted.
+     - open: long and random ``inv_tready`` stalls
+   * - R7
+     - Tile 0's last result of tone n comes at least 74 cycles after tile
+       7's first, and tile 7's result of tone n+1 67 cycles after it, so one
+       staging buffer is overwritten.
+     - medium
+     - The collector stages two tones, counted in the top's estimate.
+     - open: the workload run
+   * - R8
+     - The mean gap between accepted matrices counts the rings filling, so a
+       design with an 80-cycle interval reads 58 cycles over 200 matrices.
+     - medium
+     - interval_cycles is the mean spacing of ``inv_tlast`` from tone 100 to
+       tone 200. A second run offers one matrix every 64 cycles and fails if
+       ``gram_tready`` holds a beat back.
+     - open: the workload run and the fixed-rate run
+   * - R9
+     - 2,800 scan flip-flops take 1,000 um\ :sup:`2`, so 24,000 more cells
+       would have to average 0.069 um\ :sup:`2`, below any 2-input gate.
+     - medium
+     - The tile is planned at 0.12 um\ :sup:`2` a cell, about 63 x 94 um,
+       and the floorplan takes its size from synthesis.
+     - open: the first synthesis and placement of the tile
+   * - R10
+     - The top's staging takes about 4,600 flip-flops, with hold padding on
+       every scan hop of the register domain and on 592 SRAM inputs.
+     - medium
+     - Delay cells are allowed for hold, and the first synthesis sets the
+       planned size.
+     - open: the first synthesis and routed top
+   * - R11
+     - A chain path is a register, a channel and a register under another
+       tile's clock tree. At the fast corner about 20 ps is left for skew
+       and variation.
+     - medium
+     - A hold budget on ``west_in_*`` and ``east_in_*`` pads each tile's
+       inputs once. The top holds the skew between tile clock pins to a
+       stated target, and hold is closed at every corner.
+     - open: flat timing across the hierarchy at the fast corner
+   * - S1
+     - After a core reset the feeder discarded beats up to the next
+       ``gram_tlast``. A tone that started right after the reset was taken
+       as the tail of a cut packet and discarded.
+     - high
+     - ``gram_tuser[5]`` marks the start of every packet. The feeder
+       discards beats only until a beat with it set.
+     - open: a core reset between packets, then a tone at once
+   * - S2
+     - A register-domain reset during a transfer could change the held
+       configuration while the core captures it.
+     - high
+     - The held data registers are not reset and change only while the
+       handshake is idle. The crossing logic is held in reset while either
+       domain is in reset.
+     - open: resets in each cycle of a transfer between clocks
+   * - S3
+     - The top's IR analysis had no load for the tiles, so its drop was
+       understated.
+     - medium
+     - The top's analysis loads each tile with the power of its own run and
+       each SRAM with 3 mW.
+     - open: the top's IR analysis
+   * - S4
+     - An output packet cut by a core reset ends without ``inv_tlast``, so
+       the receiver joined it to the next tone.
+     - high
+     - ``inv_tuser[10]`` marks the start of every output packet, so the
+       receiver drops the cut one.
+     - open: a core reset in each beat of an output packet

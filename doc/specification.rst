@@ -1,0 +1,807 @@
+==========================
+Lethem-MINV Specification
+==========================
+
+1. Design
+=========
+
+Lethem-MINV inverts one 8 x 8 Hermitian Gram matrix for each tone of the
+precoder of a 64-antenna radio. The regularized matrix is factored as
+A = U\ :sup:`H` U, with U = L\ :sup:`H` upper triangular, in a chain of eight
+identical tiles. The same tiles then form the inverse
+A\ :sup:`-1` = U\ :sup:`-1` U\ :sup:`-H` by a forward substitution and a back
+substitution against the identity. Only the upper triangle (36 complex
+entries) enters and leaves the block.
+
+The engine runs at 983.04 MHz (1.017 ns) in ASAP7. With two lanes in each tile
+it accepts one matrix every 64 cycles, which is 15.36 million matrices per
+second. Two 100 MHz carriers at 30 kHz spacing need 2 x 3,276 tones x 2,000
+slots per second, or 13.104 million matrices per second, so one instance runs
+at 85.3% of its rate. With one lane the interval is 128 cycles and the chip
+needs four instances in place of two.
+
+The block is a two-level hard macro. The top (``minv``) contains the feeder,
+the launcher, the collector, the streamer, the register block, eight SRAMs
+and eight instances of one hardened tile (``minv_tile``).
+
+1.1 Data flow
+-------------
+
+A tone passes through the block in the following steps.
+
+1. The feeder takes a nine-beat packet from ``gram_*``, adds the regularization
+   term of each user to its diagonal entry, shifts the whole tone by a common
+   amount found from the largest diagonal, and writes it to a slot of the
+   input ring (four 256 x 64 banks, 56 tone slots).
+2. The launcher starts at most one tone in each frame of 64 cycles. It reads
+   the tone from the input ring and sends its 36 entries to tile 0 on
+   ``feed_*``, one per cycle, as normalized chain values.
+3. Tile k takes diagonal entry k, forms its reciprocal square root, scales
+   row k of U, updates the trailing matrix and passes it east. It also starts
+   forward vector k and updates the forward vectors that arrive from the west.
+4. Back substitution starts in tile 7 and runs west. Tile k receives rows
+   k+1 to 7 of the inverse from the east, forms row k, passes rows k to 7
+   west and sends the entries of row k that lie in the upper triangle to the
+   collector on ``result_*``.
+5. The collector stages the 36 results of a tone, finds the output exponent,
+   rounds each entry to 16 bits and writes the tone to a slot of the output
+   ring (four more 256 x 64 banks, 56 slots).
+6. The streamer sends each tone from the output ring as nine beats on
+   ``inv_*``, in the order of arrival.
+
+The chain has no back-pressure. The launcher spaces the tones at least one
+frame apart, and every tile keeps pace at that rate. Back-pressure on ``inv_*``
+fills the output ring first, then stops the launcher, then fills the input
+ring, and only then holds ``gram_tready`` low. No well-formed tone is dropped
+or reordered outside reset.
+
+2. Number Formats
+=================
+
+2.1 Gram entry
+--------------
+
+Each entry of the input matrix is a pair of 16-bit two's-complement parts
+(m\ :sub:`re`, m\ :sub:`im`) with a 5-bit unsigned exponent E that the whole
+tone shares. Its value is (m\ :sub:`re` + j m\ :sub:`im`) 2\ :sup:`E`, with
+E from 0 to 31. The imaginary parts of diagonal entries are ignored. The
+placement of the entries in the beats is given in Lethem-MINV Interface,
+section 3.
+
+2.2 Bank entry
+--------------
+
+The input ring holds each entry as 32 bits, with the real part in bits 15:0
+and the imaginary part in bits 31:16, both at the tone exponent T = E + s of
+section 3.5. T lies between 0 and 33. The imaginary half of a diagonal entry
+is zero in the arithmetic, so it carries T in its bits 6:0 inside the bank.
+
+The output ring holds the rounded inverse in the same layout at the output
+exponent eo. The imaginary half of each diagonal entry carries eo in its
+bits 7:0, the pivot flag in bit 8 and the saturation flag in bit 9, in the
+layout of ``inv_tuser[9:0]``.
+
+2.3 Chain value
+---------------
+
+Every value that passes between the tiles, and every beat on ``feed_data``,
+is a 64-bit chain value. Its fields are listed below.
+
+====== ============================================================
+Bits   Field
+====== ============================================================
+23:0   real part, 24-bit two's complement
+47:24  imaginary part, 24-bit two's complement
+59:48  exponent e, 12-bit two's complement (-2048 to 2047)
+60     clamp flag, a non-positive pivot was clamped upstream
+61     saturation flag, an exponent overflowed upstream
+63:62  kind: 0 matrix entry, 1 forward entry, 2 back-substitution entry
+====== ============================================================
+
+The value is (re + j im) 2\ :sup:`e`. Every chain value is normalized. It is
+either zero (re = im = 0 and e = -2048) or the wider of its two parts needs
+exactly 24 bits. The element index is not carried, because it follows from
+the fixed stream orders of section 4.2. Kind 3 is never sent.
+
+2.4 Result and output entry
+---------------------------
+
+A tile sends each result on ``result_data`` as two 32-bit beats, bits 31:0 of
+the chain value first and bits 63:32 second. The collector turns the 36
+results of a tone into 16-bit parts at one output exponent eo, an 8-bit
+two's-complement value from -128 to 127. The output entry is
+(m\ :sub:`re` + j m\ :sub:`im`) 2\ :sup:`eo`, in the layout of the Gram entry.
+
+3. Arithmetic
+=============
+
+The reference model is the authority for every operation in this section.
+The RTL matches it bit for bit, and the testbench compares every output beat
+with it.
+
+3.1 Rounding and width
+----------------------
+
+Two integer functions are used throughout. width(x) is the smallest
+two's-complement width that holds x, so width(0) = 1, width(-1) = 1 and
+width(2\ :sup:`23`) = 25. rnd(x, n) shifts x right by n bits and rounds to
+nearest with ties away from zero. For n > 0 it is defined on the magnitude:
+
+.. code-block:: text
+
+   rnd(x, n) =  floor((x  + 2^(n-1)) / 2^n)     for x >= 0
+   rnd(x, n) = -floor((-x + 2^(n-1)) / 2^n)     for x <  0
+   rnd(x, n) =  x * 2^(-n)                      for n <= 0
+
+clamp16(x) limits x to -32,768 to 32,767.
+
+3.2 Normalization
+-----------------
+
+norm(R, I, e) turns wide integer parts R and I at exponent e into a chain
+value. Flags are passed through unchanged except where stated.
+
+1. If R = I = 0 the result is zero (e = -2048).
+2. sh = max(width(R), width(I)) - 24.
+3. If sh > 0, each part becomes rnd(part, sh), limited to
+   -2\ :sup:`23` to 2\ :sup:`23` - 1. The limit acts only when rounding
+   carries a part of 2\ :sup:`23` - 1/2 or more up to 2\ :sup:`23`.
+   If sh <= 0, each part is shifted left by -sh bits, exactly.
+4. The exponent becomes e + sh. Above 2047 it is set to 2047, the mantissas
+   are kept and the saturation flag is set. Below -2048 the value is flushed
+   to zero with no flag of its own.
+
+3.3 Lane operation
+------------------
+
+Every multiply of the tiles is one lane operation
+z = c + s a b', where s is +1 or -1 and b' is b or its conjugate. The
+operation is exact up to two alignment shifts and one rounding.
+
+1. The product P = a b' is formed exactly, as two 49-bit parts, at exponent
+   e\ :sub:`p` = e\ :sub:`a` + e\ :sub:`b`. For s = -1 both parts are negated,
+   which is exact.
+2. The addend is widened to C = c 2\ :sup:`24` at exponent
+   e\ :sub:`c` - 24, so that its mantissa is 48 bits wide.
+3. The common grid is g = max(e\ :sub:`p`, e\ :sub:`c` - 24). P is shifted
+   right by g - e\ :sub:`p` bits and C by g - e\ :sub:`c` + 24 bits. Both
+   are arithmetic shifts that truncate toward minus infinity, and each shift
+   is capped at 63 bits.
+4. The sum S = C' + P' is exact, and z = norm(S\ :sub:`re`, S\ :sub:`im`, g).
+5. The clamp flag of z is the OR of those of a, b and c. Its saturation flag
+   is the OR of those of a, b and c and of the saturation in step 4.
+
+A zero operand has mantissas of zero, so its product or addend adds nothing.
+Scaling is the lane operation with c = 0 and s = +1.
+
+3.4 Reciprocal square root
+--------------------------
+
+Tile k forms r = 1 / sqrt(d) of its diagonal value d from the real part
+alone. The imaginary part of a diagonal is exactly zero on the chain.
+
+1. If d.re <= 0, d is replaced by the smallest positive value
+   (re = 2\ :sup:`22`, e = -2048) and the clamp flag is set.
+2. The mantissa m = d.re then lies in 2\ :sup:`22` to 2\ :sup:`23` - 1. Let
+   q = e + 22. If q is even, M = m and Q = q. If q is odd, M = 2m and
+   Q = q - 1. F = M / 2\ :sup:`22` lies in [1, 4), and d = F 2\ :sup:`Q`.
+3. The seed Y0 = SEED[i] is read with the 8-bit index
+   i = {q odd, m[21:15]}. Each entry is a 12-bit unsigned value with 11
+   fraction bits, SEED[i] = round(2\ :sup:`11` / sqrt(F\ :sub:`mid`)), where
+   F\ :sub:`mid` is the midpoint of the interval of F that i selects. The
+   256 entries run from 2,044 down to 1,025 and are listed in the reference
+   model (``RSQRT_SEED``).
+4. One Newton-Raphson step refines the seed:
+
+   .. code-block:: text
+
+      Y0SQ = Y0 * Y0                      22 fraction bits
+      T    = rnd(M * Y0SQ, 20)            24 fraction bits
+      W    = 3 * 2^24 - T
+      Y1   = min(rnd(Y0 * W, 13), 2^23 - 1)
+
+5. r = norm(Y1, 0, -23 - Q/2), with the flags of d and the clamp flag of
+   step 1.
+
+The path holds four dependent multiplies: Y0 Y0, M Y0SQ, Y0 W, and then the
+lane's scaling of the first element of row k by r.
+
+3.5 Feeder
+----------
+
+The feeder adds the regularization term of user k to diagonal entry k and
+brings the tone to 16 bits at one exponent. LAMBDA_k holds an unsigned
+mantissa L (bits 15:0) and an unsigned exponent X (bits 20:16), and the term
+is L 2\ :sup:`X`.
+
+1. The term is brought to the tone's exponent E. With sh = X - E, the term
+   is t = L 2\ :sup:`sh` for sh >= 0 and t = rnd(L, -sh) for sh < 0.
+2. D\ :sub:`k` = re(a\ :sub:`kk`) + t, exactly. The imaginary part of the
+   diagonal is ignored.
+3. The common shift is s = max(0, max\ :sub:`k` width(D\ :sub:`k`) - 16).
+4. Off-diagonal parts are stored as rnd(x, s). Diagonal real parts are
+   stored as clamp16(rnd(D\ :sub:`k`, s)) and diagonal imaginary parts as 0.
+5. The tone exponent is T = E + s.
+
+T cannot exceed 33. The largest case is X = 31 and E = 17, where
+D\ :sub:`k` needs 32 bits, s = 16 and T = 33. The clamp in step 4 acts only
+when rounding carries D\ :sub:`k` up to 2\ :sup:`15`.
+
+3.6 Launcher
+------------
+
+The launcher turns each stored entry (re, im) into the chain value
+norm(re, im, T). The shift is always to the left and exact, and a zero entry
+becomes the zero value. Launched entries carry kind 0 and no flags.
+
+3.7 Collector
+-------------
+
+The collector rounds the 36 results x\ :sub:`kj` (k <= j) of a tone to
+16 bits at one output exponent.
+
+1. Eo = max(e + 8) over the nonzero results, or -128 when every result is
+   zero.
+2. eo = Eo limited to -128 to 127.
+3. Each part of each result becomes 0 when it is 0. Otherwise, with
+   n = eo - e, it becomes clamp16(rnd(part, min(n, 63))) when n >= 0, and
+   32,767 or -32,768 by its sign when n < 0.
+4. The imaginary part of each diagonal result is sent as 0.
+5. The pivot flag is the OR of the clamp flags of the 36 results. The
+   saturation flag is the OR of their saturation flags, and is also set when
+   Eo > 127.
+
+A result at exponent eo - 8 keeps its eight most significant fraction bits,
+so the largest result of a tone fills its 16-bit part.
+
+3.8 Saturation and clamping
+---------------------------
+
+The following table lists every place where a value leaves its range, what
+is done there and which flag reports it.
+
+============================= ============================================ =================
+Event                         Action                                       Flag
+============================= ============================================ =================
+Rounding carries a part to    part limited to 2\ :sup:`23` - 1             none
+2\ :sup:`23` in norm
+Exponent above 2047 in norm   e = 2047, mantissas kept                     saturation
+Exponent below -2048 in norm  flushed to zero                              none
+Diagonal real part <= 0       replaced by 2\ :sup:`22` 2\ :sup:`-2048`     clamp
+Y1 reaches 2\ :sup:`23`       limited to 2\ :sup:`23` - 1                  none
+Stored diagonal beyond 16     clamp16                                      none
+bits
+Eo above 127                  eo = 127, larger parts saturate              saturation
+Eo below -128                 eo = -128, small parts round toward zero     none
+Output part beyond 16 bits    clamp16                                      none
+============================= ============================================ =================
+
+Flags are carried on every chain value and ORed by every lane operation, so
+a clamp or saturation anywhere in a tone reaches the output of that tone.
+A legal positive-definite input can have an inverse near 2\ :sup:`105` of
+its input scale (A = B\ :sup:`H` B with B = I - 181 N, N the superdiagonal
+shift). The 12-bit chain exponent holds it, and the 8-bit output exponent
+saturates it with the flag rather than wrapping.
+
+4. Tile
+=======
+
+4.1 Algorithm
+-------------
+
+Tile k works on the trailing matrix a\ :sub:`ij` (k <= i <= j <= 7) and, for
+k > 0, on the forward vectors b\ :sup:`(j)` for j < k, entries i = k to 7.
+Every step below is one lane operation op(c, s, a, b) of section 3.3, and
+u\ :sub:`ki` is row k of U.
+
+1. r = rsqrt(a\ :sub:`kk`).
+2. u\ :sub:`ki` = op(0, +, a\ :sub:`ki`, r) for i = k+1 to 7. Row k is kept in
+   the column store.
+3. a'\ :sub:`ij` = op(a\ :sub:`ij`, -, u\ :sub:`kj`, conj u\ :sub:`ki`) for
+   k+1 <= i <= j <= 7, sent east.
+4. y\ :sub:`kj` = op(0, +, b\ :sup:`(j)`\ :sub:`k`, r) for j < k, and
+   y\ :sub:`kk` = r. These are kept.
+5. b\ :sup:`(j)`\ :sub:`i` ' = op(b\ :sup:`(j)`\ :sub:`i`, -, y\ :sub:`kj`,
+   conj u\ :sub:`ki`) for j < k and i > k, sent east.
+6. b\ :sup:`(k)`\ :sub:`i` = op(0, -, r, conj u\ :sub:`ki`) for i > k, sent
+   east. This starts forward vector k.
+7. For every column j = 0 to 7 the back substitution starts from
+   acc = y\ :sub:`kj` (j <= k) or zero (j > k). For m = 7 down to k+1,
+   acc = op(acc, -, x\ :sub:`mj`, u\ :sub:`km`). Then
+   x\ :sub:`kj` = op(0, +, acc, r).
+
+Tile k > 0 sends x\ :sub:`kj` for every j west, and sends x\ :sub:`kj` for
+j >= k to the collector. Tile 7 has no trailing matrix and starts the back
+substitution as soon as its forward work is done.
+
+4.2 Stream orders
+-----------------
+
+The streams between the tiles have fixed orders, so no index is carried.
+
+========================= ==================================================== ======
+Stream                    Order in each matrix                                 Kind
+========================= ==================================================== ======
+Feed into tile 0          a\ :sub:`ij`, 36 entries in row order (i outer,      0
+                          j = i to 7 inner)
+East out of tile k        a'\ :sub:`ij` in row order (i = k+1 to 7,            0, 1
+                          j = i to 7), then forward entries with i = k+1 to 7
+                          outer and j = 0 to k inner
+West out of tile k        x\ :sub:`mj` with m = 7 down to k outer and           2
+                          j = 0 to 7 inner
+Result out of tile k      x\ :sub:`kj` for j = k to 7, two beats each           n/a
+========================= ==================================================== ======
+
+The east stream of tile k is the west input of tile k+1, and the west stream
+of tile k is the east input of tile k-1. Tile k passes on the rows it
+received from the east and sends its own row last.
+
+4.3 Work per tile
+-----------------
+
+The lane operations and stream beats of each tile in one frame are listed
+below. The reciprocal square root runs in its own unit and is not counted.
+
+====== ======== ======== ======== ======== ======== ====== ====== ====== ======
+Tile   Row      Trailing Forward  Forward  Back     Total  East   West   Result
+       scaling  update   scaling  update   subst.   ops    beats  beats  beats
+====== ======== ======== ======== ======== ======== ====== ====== ====== ======
+0      7        28       0        7        64       106    35     0      16
+1      6        21       1        12       56       96     33     56     14
+2      5        15       2        15       48       85     30     48     12
+3      4        10       3        16       40       73     26     40     10
+4      3        6        4        15       32       60     21     32     8
+5      2        3        5        12       24       46     15     24     6
+6      1        1        6        7        16       31     8      16     4
+7      0        0        7        0        8        15     0      8      2
+====== ======== ======== ======== ======== ======== ====== ====== ====== ======
+
+Tile 0 is the busiest. With two lanes it needs 53 of the 64 cycles of a
+frame, and with one lane 106 of 128. The widest chain streams are 35 beats
+east out of tile 0 and 56 beats west out of tile 1 in each frame.
+
+4.4 Frame schedule
+------------------
+
+The schedule of a tile is fixed by its frame counter and does not depend on
+the data. The concrete schedule, the latencies and the diagonal path length
+are to be measured from the tile RTL.
+
+4.5 Column store
+----------------
+
+The column store keeps row k of U, r and the forward results y\ :sub:`kj`
+for every matrix that is between its factorization and its back
+substitution in the tile. Its depth is to be measured from the tile RTL.
+
+5. Top
+======
+
+5.1 Feeder
+----------
+
+The feeder checks the packet rules of Lethem-MINV Interface, section 3. It
+reserves a ring slot with the first beat of a packet, so ``gram_tready``
+stays high until the packet ends. Between packets ``gram_tready`` is high
+only when all of the following hold:
+
+* The core has received an image since the last reset of either domain,
+  ENABLE is set in it, and no newer image is waiting to be taken.
+* A slot is free in the input ring after the tones in it, the staged tones
+  and the packet in reception are counted.
+* One of the two staging buffers is free.
+
+The beats of an accepted packet pass a short pipeline. In the first stage
+the regularization term of each diagonal in the beat is brought to the
+tone's exponent. In the second the diagonal sums D\ :sub:`k` are formed, and
+their magnitudes are ORed into one word, whose bit length after the ninth
+beat gives the common shift s. The beats are staged in one of two buffers of
+nine beats, and the staged tone is written to the ring one position (four
+entries, one in each bank) a cycle, rounded in two stages on the way.
+
+5.2 Input ring
+--------------
+
+Each ring has 56 tone slots in four banks. Entry n of a tone goes to bank
+n mod 4 at position n / 4 (0 to 8), and slot s occupies half-words 9s to
+9s + 8 of each bank. Half-word h lies in word h / 2, low half first. The last
+half-word of an even slot and the first of the next odd slot share one word,
+and the SRAM has no write mask, so that word is written by read, merge and
+write. The feeder has priority on the banks, and the launcher reads each
+position early enough to wait out the feeder. The banks are busy about 10
+cycles in 64.
+
+5.3 Launcher
+------------
+
+The launcher counts the frame of 64 cycles. In cycle 0 of a frame it starts
+the oldest tone of the input ring if one is waiting and the output credit is
+not zero. The credit starts at 56, falls by one at each start and rises by
+one when the last beat of a tone leaves on ``inv_*``. It therefore counts
+the free output slots after the tones in the chain, the collector and the
+output ring, and a full output ring is never overrun while the chain runs
+without stalls.
+
+A started tone is read one position every four cycles with two lanes, and
+every eight with one. Its 36 entries go to
+tile 0 on ``feed_*`` as chain values (section 3.6), one a cycle with two
+lanes and one every second cycle with one lane, beginning 11 cycles after
+the start of the frame.
+
+5.4 Collector
+-------------
+
+The collector counts the result beats of each tile and stages them in two
+tone buffers, which each tile fills in turn. When all eight tiles have
+delivered a tone, the collector takes the largest exponent of the nonzero
+results (kept per tile as the beats arrive), forms eo and the flags, and
+rounds the tone two entries a cycle (section 3.7). The rounded tone goes to
+the output ring in the layout of the input ring, with the same read, merge
+and write of the shared word. A tone whose pivot flag is set raises one
+pivot event when it is written.
+
+Tile 0's last result of a tone arrives about 75 cycles after tile 7's first,
+so the results of two tones overlap. This is why the collector has two tone
+buffers.
+
+5.5 Streamer
+------------
+
+The streamer sends the oldest tone of the output ring as nine beats on
+``inv_*``, in the order of arrival. It reads ``inv_tuser[9:0]`` from the
+imaginary half of entry (0,0) and sends every diagonal imaginary part as 0.
+A two-beat queue in front of the output register keeps the stream going at
+one beat a cycle while ``inv_tready`` is high. The slot is freed, and the
+launcher's credit returned, when the last beat is accepted.
+
+5.6 Register block
+------------------
+
+The register block sits in the ``reg_clk`` domain. It holds CONTROL,
+LAMBDA0 to LAMBDA7 and the two counters. CONTROL.ENABLE and the eight terms
+(169 bits) reach the core as one image (section 8). The counters take the
+pivot and drop events of the core, and a CLEAR acts on them directly. The
+register map is given in Lethem-MINV Interface, section 6.
+
+6. Clocks and Modes
+===================
+
+6.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+========= ======== ============== ============ ===================
+Clock     Port     Functional     Shift        Uncertainty
+                   period         period       (setup / hold)
+========= ======== ============== ============ ===================
+Core      clk      1.017 ns       10.0 ns      30 / 8 ps
+Register  reg_clk  4.069 ns       10.0 ns      120 / 120 ps
+========= ======== ============== ============ ===================
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% on-chip variation. The SRAM has a typical timing
+view only, so its paths carry a 10% derate and figures that rest on it are
+estimates. Every register is reset synchronously, because the scan
+flip-flops of the library have no asynchronous reset.
+
+6.2 Modes
+---------
+
+Two modes are signed off. In ``func`` both clocks run at their functional
+periods and ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run
+at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1, and every port has
+3.0 ns outside the block.
+
+6.3 Budgets between the levels
+------------------------------
+
+A chain path is a register in one tile, a channel and a register in the next,
+with no shared clock tree between them. Each tile keeps 300 ps of the period
+on its side of every port (clock to pin, or pin to setup), so 387 ps remain
+for the channel and the skew between the tiles after the setup uncertainty.
+Feed and result ports take the same share. For hold, no tile output changes
+within 15 ps of the tile's mean clock arrival, and the top holds the mean
+clock arrivals of neighbouring tiles within 30 ps. Each tile therefore pads
+its own inputs once, for an input that changes 15 ps ahead of its mean
+arrival.
+
+Paths between the two clocks are bounded to one core period and have no hold
+check. The handshakes hold the data for at least two synchronizer stages of
+the receiving clock, so the bound leaves every data wire well ahead of its
+request. The asynchronous reset pins have the same bound to their first
+synchronizer stage.
+
+7. Resets
+=========
+
+7.1 Reset structure
+-------------------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized by two stages (``minv_sync``) in its own domain and then
+used as a synchronous reset. The stages from each pin to the logic that it
+resets are listed below.
+
+============================== ============================================ ========
+Reset                          Path after the pin                           Stages
+============================== ============================================ ========
+Top core logic                 synchronizer, tree root, unit stage           4
+Tiles                          synchronizer, tree root, tile stage, stage    5
+                               inside the tile
+Core side of the crossings     synchronizer, then the AND with the           3
+                               register reset seen in the core
+Register block                 synchronizer, unit stage                      3
+Register side of the crossings synchronizer, then the AND with the core      3
+                               reset seen in the register domain
+============================== ============================================ ========
+
+Each domain's synchronized reset is also synchronized by two stages into the
+other domain. The crossing logic on each side is therefore held in reset
+while either domain is in reset.
+
+No port accepts a transfer while the logic behind it is in reset. The pins
+gate the ports directly, so ``gram_tready`` and ``inv_tvalid`` are low from
+the moment ``rst_n`` falls, and ``reg_ack`` from the moment ``reg_rst_n``
+falls. The internal reset takes over from the gate a few cycles later, and
+the minimum lengths of section 7.4 make sure that it does so before the pin
+rises.
+
+7.2 Core reset alone
+--------------------
+
+A reset of the core domain drops every tone in the feeder, the input ring,
+the chain, the collector and the output ring, and an output packet in
+progress is cut short without ``inv_tlast``. The registers and the counters
+keep their values. When the reset ends, the register block sends its whole
+image again, and ``gram_tready`` stays low until the image has arrived. The
+feeder then discards beats until a start of packet, so a packet that the
+reset cut is never taken as a tone. The outcome for each kind of transfer is
+given in Lethem-MINV Interface, section 7.5.
+
+7.3 Register reset alone
+------------------------
+
+A reset of the register domain returns every register and both counters to
+their reset values. The crossings are held in reset, so the core stops
+taking new packets between packets until the image of reset values has
+arrived after the reset. Tones in flight are not affected. The outcome for
+each kind of transfer is given in Lethem-MINV Interface, section 7.6.
+
+7.4 Minimum reset length
+------------------------
+
+A reset pin must stay low until the internal reset has reached every
+register behind the gated ports, and long enough for the other domain to see
+it. One more cycle is counted because the first stage of a synchronizer can
+miss an edge that arrives inside its setup and hold window.
+
+For ``rst_n``, the feeder and the streamer are reset at the fourth edge after
+the first sample of the pin (section 7.1), and the pin must still be low
+then. The synchronized core reset must also cover a full ``reg_clk`` period
+and its window, or the register side of the crossings could miss it and never
+send the image again. That takes 5 cycles of ``clk`` (5.09 ns against
+4.07 ns). Both conditions hold when the pin is low for 6 cycles.
+
+For ``reg_rst_n``, the register block is reset at the third edge after the
+first sample of the pin. With the missed edge the pin must be low for 5
+cycles of ``reg_clk``. The core sees the register reset for at least four
+``reg_clk`` cycles, far longer than it needs.
+
+Pipelines need no more, because every valid bit is reset synchronously and
+holds its reset value for as long as its reset is asserted. The minimum
+lengths are listed below.
+
+========== ======================== ============
+Reset      Minimum low time         In ns
+========== ======================== ============
+rst_n      6 ``clk`` cycles         6.1
+reg_rst_n  5 ``reg_clk`` cycles     20.3
+========== ======================== ============
+
+The testbench applies exactly these lengths.
+
+8. Crossings
+============
+
+Every signal that crosses between the two clock domains is listed below.
+Each single-bit crossing has a two-stage synchronizer.
+
+===================== ============ ========================================
+Signal                Direction    Scheme
+===================== ============ ========================================
+Synchronized reset    each way     two-stage synchronizer
+Image request         reg to core  four-phase handshake
+Image acknowledge     core to reg  four-phase handshake
+Image data, 169 bits  reg to core  held while the handshake is busy
+Status request        core to reg  four-phase handshake
+Status acknowledge    reg to core  four-phase handshake
+Status data, 16 bits  core to reg  held while the handshake is busy
+===================== ============ ========================================
+
+The register block marks its image changed after every write to CONTROL or a
+LAMBDA register and after every reset of the crossing. When its handshake is
+idle and the image has changed, it copies the registers into the held data
+and raises the request. The core takes the held data only between packets
+(section 5.1) and then acknowledges. The held data registers are not reset
+and change only while their handshake is idle, so the receiving side never
+captures data that is changing, even when a reset cuts a transfer.
+
+The core side of the status crossing adds the pivot and drop events into two
+8-bit counts, which saturate. When the handshake is idle and either count is
+not zero, the counts are copied into the held data and the request is raised.
+The register block adds them to its counters in one ``reg_clk`` cycle. The
+events pass five register stages before they are added, so that events that
+are raised while a reset is still in its synchronizer are cleared with the
+crossing.
+
+9. Floorplan
+============
+
+9.1 Tile
+--------
+
+The tile is a logic-only rectangle, 1.5 times as tall as wide, at 56%
+utilization. The planned size follows from the cell estimate as listed below.
+The floorplan script repeats the same steps with the area of the synthesized
+netlist, counting each flip-flop at the size of its scan twin.
+
+=================================== ============================== ===============
+Step                                Rule                           Planned value
+=================================== ============================== ===============
+Cell area                           27,000 cells at 0.12 um2,      3,300 um2
+                                    2,800 of them scan flip-flops
+                                    at 0.36 um2
+Core area                           cell area / 0.56               5,890 um2
+Margin                              four rows on each side         1.08 um
+Die width w                         (w - 2.16)(1.5 w - 2.16) =     64.5 um
+                                    core area
+Core                                snapped to sites and rows      62.3 x 94.5 um
+Die                                 core plus margins              64.5 x 96.7 um
+=================================== ============================== ===============
+
+9.2 Top
+-------
+
+The top is a rectangle set by the tile row. From south to north it holds the
+test pins, the tile row, a band of top logic, the SRAM row and the Gram input
+pins. Tiles 0 to 7 are placed from west to east with channels of 10 um. One
+SRAM sits above each tile, turned so that its pins face south, with a halo of
+2 um. The input banks are above tiles 0 to 3 and the output banks above tiles
+4 to 7. The feeder and launcher are placed above tiles 0 and 1, the collector
+and streamer above tiles 4 to 7, and the register block at the west end of
+the band.
+
+The planned outline is derived below from the planned tile. The band holds
+the top's 14,000 cells, about 2,500 um\ :sup:`2` with 4,600 staging
+flip-flops, at 56% in 10 um over the length of the row, with the space
+beside the SRAMs left for hold padding and repeaters.
+
+========================== ===================================== ==========
+Item                       Rule                                  Size
+========================== ===================================== ==========
+Tile row                   8 x 64.5 + 7 x 10 um                  585.8 um
+Width                      row plus a margin of 5 um each side   595.8 um
+South margin               test pins                             5.0 um
+Tile row height            die height of the tile                96.7 um
+Band                       top logic                             10.0 um
+SRAM row                   turned SRAM 16.72 um, halo 2 um       20.7 um
+                           above and below
+North margin               Gram input pins                       5.0 um
+Height                     sum of the above                      137.4 um
+========================== ===================================== ==========
+
+The outline is to be measured again once the first top floorplan stands,
+because it follows the synthesized tile.
+
+9.3 Pins
+--------
+
+The chain pins of the tile are on M4 on its west and east edges. Bit i of the
+forward and back chains take a pair of neighbouring positions, in the same
+order on both edges, so that ``east_out_data[i]`` of one tile meets
+``west_in_data[i]`` of the next on one straight wire across the channel. The
+valid bits lie above bit 63. The 130 pins of each edge are spread evenly
+between 2 um from the corners.
+
+The feed pins and ``tile_index`` are on M5 in the west half of the north
+edge, facing the launcher, and ``rst_n`` and the result pins in the east
+half, facing the collector, with ``clk`` between them. The test pins are on
+M5 on the south edge.
+
+At the top, the Gram input is on the north edge above the input banks, the
+inverse output on the east edge beside the streamer, the register port on the
+west edge, and the test pins on the south edge under their tiles.
+
+9.4 Routing layers and the M6 band
+----------------------------------
+
+Tiles use M1 to M6, route signals on M2 to M6 and take their power pins on
+M6. The top routes on
+M1 to M7, and M8 and M9 carry power only.
+
+M6 runs horizontally at a pitch of 64 nm, so the planned tile has about 1,510
+M6 tracks. The north third of the tile (32.2 um, about 500 tracks) is kept
+free of tile wiring and power by a routing blockage in the tile abstract. It
+lies along the edge next to the top's band. The top runs its buses to the far
+tiles there, mainly the result lines of tiles 0 to 3 to the collector (at most
+4 x 34 wires), with repeaters and pipeline registers in the channels. The tile
+keeps the south two thirds for its chain buses and power straps.
+
+9.5 Bit-slice placement
+-----------------------
+
+In each tile a placement script puts the registers of both lanes, the column
+store and the reciprocal-square-root path in bit-slice columns, with bit i of
+each register in the row band of chain pin i, and fixes them before the rest
+of the logic is placed. The routed tile is checked for two results: every
+scripted register is still at its slice site, and the tile meets timing.
+
+10. Power Grid and IR Drop
+==========================
+
+The tile grid has M1 and M2 followpins and straps on M5 and M6 at a pitch of
+5.4 um. The M6 straps are 0.288 um wide, stop below the reserved band and are the
+tile's power pins. The top grid
+is a mesh on M8 and M9, joined to the tiles' M6 straps through M7 and to the
+SRAMs' M4 pins through a macro grid. The block is fed at points on the M9
+straps.
+
+Static IR drop must stay within 3% of the supply on each rail. The drops of
+the two levels add, so the budget is split as listed below.
+
+========== ============ =====================
+Level      Share        At 0.7 V
+========== ============ =====================
+Tile       1.0%         7 mV
+Top        2.0%         14 mV
+Total      3.0%         21 mV
+========== ============ =====================
+
+The tile's analysis uses the power of the tile in the top's workload run.
+The top's analysis loads each tile with the power of its own run and each
+SRAM with 3 mW.
+
+11. Test
+========
+
+The block has full scan with four chains in each tile and four in the top, 36
+in all. Chain c of tile k runs from ``scan_in[4k+c]`` to ``scan_out[4k+c]``,
+and the top's chains use indices 32 to 35. A chain that joins the two clock
+domains has a lockup latch where it crosses. Clock gates are ICG cells behind
+the wrapper ``minv_clock_gate``, with their test enable on ``test_mode``, so
+every gated register shifts in ``shift`` mode.
+
+12. Cell and Area Budgets
+=========================
+
+The planned cell counts of each unit are listed below, with the first
+synthesis figures beside them.
+
+=================================== ========== ====================
+Unit                                Planned    First synthesis
+=================================== ========== ====================
+Tile (each of eight)                27,000     to be measured
+Top logic (without tiles and SRAMs) 14,000     to be measured
+=================================== ========== ====================
+
+The top's staging registers (about 4,600) and its hold padding make 14,000
+tight. Delay cells are allowed for hold.
+
+13. Throughput
+==============
+
+The frame is 128 / LANES cycles, 64 at two lanes. The workload run of the
+top testbench offers matrices at the full input rate with ``inv_tready`` held
+high and prints two figures:
+
+``FIGURE interval_cycles N``
+   the mean spacing in cycles of the ``inv_tlast`` beats from tone 100 to
+   tone 200, after both rings have settled.
+
+``FIGURE lanes N``
+   the value of LANES.
+
+The product interval_cycles x lanes must be 128 or less. A second run offers
+exactly one matrix every 64 cycles for more than 56 matrices and fails if
+``gram_tready`` ever holds a beat back.
