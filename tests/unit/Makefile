@@ -1,41 +1,77 @@
 # =============================================================================
-# Makefile : unit tests of the top's arithmetic (run from the repository root)
+# Makefile : tile unit tests in the simulator
 # =============================================================================
 
-ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BUILD     := $(ROOT)/build/unit
-VERILATOR ?= verilator
-FLAGS     := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 
-COMMON := $(ROOT)/rtl/minv_pkg.sv \
-          $(ROOT)/rtl/minv_clock_gate.sv \
-          $(ROOT)/rtl/minv_sram_256x64.sv \
-          $(ROOT)/tb/models/fakeram_256x64.sv \
-          $(ROOT)/tests/unit/models/ICGx1_ASAP7_75t_R.sv
+ROOT      := $(abspath ../..)
+BUILD     ?= $(ROOT)/build/tile/unit
+SEED      ?= 1
+TONES     ?= 100
+FLOW_HOME ?= /opt/orfs/flow
 
-INPUT  := $(ROOT)/rtl/minv_feeder.sv $(ROOT)/rtl/minv_launcher.sv $(ROOT)/tests/unit/minv_input_tb.sv
-OUTPUT := $(ROOT)/rtl/minv_collector.sv $(ROOT)/rtl/minv_streamer.sv $(ROOT)/tests/unit/minv_output_tb.sv
+# Kit model of the clock gate cell, read where it is installed
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: unit input output clean
+RTL       := $(ROOT)/rtl/minv_clock_gate.sv $(wildcard $(ROOT)/rtl/minv_tile*.sv)
+VECTORS   := $(BUILD)/vectors
+VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
-unit: input output
+.PHONY: all lane rsqrt chain clean
 
-$(BUILD)/input_cases.hex: $(ROOT)/tests/unit/gen_unit_cases.py $(ROOT)/model/minv_model.py
-	mkdir -p $(BUILD)
-	python3 $(ROOT)/tests/unit/gen_unit_cases.py $(BUILD) 200
+all: lane rsqrt chain
 
-$(BUILD)/output_cases.hex: $(BUILD)/input_cases.hex
+# -----------------------------------------------------------------------------
+# Vectors from the reference model
+# -----------------------------------------------------------------------------
 
-# Each run must end with UNIT PASS
-input: $(BUILD)/input_cases.hex
-	$(VERILATOR) $(FLAGS) --top-module minv_input_tb -Mdir $(BUILD)/input $(COMMON) $(INPUT) > $(BUILD)/input_build.log
-	cd $(ROOT) && $(BUILD)/input/Vminv_input_tb | tee $(BUILD)/input.log
-	grep -q "^UNIT PASS" $(BUILD)/input.log
+$(VECTORS)/counts.txt: minv_tile_vectors.py $(ROOT)/model/minv_model.py
+	python3 minv_tile_vectors.py --out $(VECTORS) --seed $(SEED) --tones $(TONES)
 
-output: $(BUILD)/output_cases.hex
-	$(VERILATOR) $(FLAGS) --top-module minv_output_tb -Mdir $(BUILD)/output $(COMMON) $(OUTPUT) > $(BUILD)/output_build.log
-	cd $(ROOT) && $(BUILD)/output/Vminv_output_tb | tee $(BUILD)/output.log
-	grep -q "^UNIT PASS" $(BUILD)/output.log
+# -----------------------------------------------------------------------------
+# Lane and reciprocal square root
+# -----------------------------------------------------------------------------
+
+lane: $(VECTORS)/counts.txt
+	$(VERILATOR) --Mdir $(BUILD)/lane --top-module minv_tile_lane_tb \
+	  $(ROOT)/rtl/minv_pkg.sv $(ROOT)/rtl/minv_tile_lane.sv minv_tile_lane_tb.sv > $(BUILD)/lane.build.log
+	$(BUILD)/lane/Vminv_tile_lane_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) \
+	  +count=$$(cut -d' ' -f1 $(VECTORS)/counts.txt) | tee $(BUILD)/lane.log | grep -v '^-'
+
+rsqrt: $(VECTORS)/counts.txt
+	$(VERILATOR) --Mdir $(BUILD)/rsqrt --top-module minv_tile_rsqrt_tb \
+	  $(ROOT)/rtl/minv_pkg.sv $(ROOT)/rtl/minv_tile_rsqrt.sv minv_tile_rsqrt_tb.sv > $(BUILD)/rsqrt.build.log
+	$(BUILD)/rsqrt/Vminv_tile_rsqrt_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) \
+	  +count=$$(cut -d' ' -f2 $(VECTORS)/counts.txt) | tee $(BUILD)/rsqrt.log | grep -v '^-'
+
+# -----------------------------------------------------------------------------
+# Chain of eight tiles, at two lanes and at one
+# -----------------------------------------------------------------------------
+
+# The one-lane build takes a copy of the package with LANES = 1.
+$(BUILD)/lanes1/minv_pkg.sv: $(ROOT)/rtl/minv_pkg.sv
+	mkdir -p $(dir $@)
+	sed 's/localparam int LANES *= 2;/localparam int LANES        = 1;/' $< > $@
+	grep -q 'LANES        = 1;' $@
+
+chain: chain2 chain1
+
+chain2: $(VECTORS)/counts.txt
+	$(VERILATOR) --Mdir $(BUILD)/chain2 --top-module minv_tile_chain_tb \
+	  $(ROOT)/rtl/minv_pkg.sv $(RTL) minv_tile_chain_tb.sv -v $(KIT_CELLS) > $(BUILD)/chain2.build.log
+	$(BUILD)/chain2/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=0 \
+	  | tee $(BUILD)/chain2.log | grep -v '^-'
+	$(BUILD)/chain2/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=1 \
+	  | tee $(BUILD)/chain2_gaps.log | grep -v '^-'
+
+chain1: $(VECTORS)/counts.txt $(BUILD)/lanes1/minv_pkg.sv
+	$(VERILATOR) --Mdir $(BUILD)/chain1 --top-module minv_tile_chain_tb \
+	  $(BUILD)/lanes1/minv_pkg.sv $(RTL) minv_tile_chain_tb.sv -v $(KIT_CELLS) > $(BUILD)/chain1.build.log
+	$(BUILD)/chain1/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=0 \
+	  | tee $(BUILD)/chain1.log | grep -v '^-'
+	$(BUILD)/chain1/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=1 \
+	  | tee $(BUILD)/chain1_gaps.log | grep -v '^-'
 
 clean:
 	rm -rf $(BUILD)
