@@ -299,20 +299,22 @@ module minv_collector (
 
   assign select_go = (phase == ROUND) & (step != 5'd18);
 
-  // Lane l takes entry 4 (step / 2) + 2 (step % 2) + l
+  // Positions are taken from 8 down to 0, and fields 2 and 3 before 0 and 1,
+  // so tile 7's result is read first: tile 7 starts the next tone but one into
+  // this buffer a few cycles after tile 0 ends this one.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       candidate[l]          = staged[read_buffer][l];
       candidate_diagonal[l] = 1'b0;
       for (int i = 0; i < 18; i++) begin
         if (step == 5'(i)) begin
-          candidate[l] = staged[read_buffer][4 * (i / 2) + 2 * (i % 2) + l];
+          candidate[l] = staged[read_buffer][4 * (8 - i / 2) + 2 * (1 - i % 2) + l];
+          case (4 * (8 - i / 2) + 2 * (1 - i % 2) + l)
+            0, 8, 15, 21, 26, 30, 33, 35: candidate_diagonal[l] = 1'b1;
+            default:                      candidate_diagonal[l] = 1'b0;
+          endcase
         end
       end
-      case ({step[4:1], 2'b00} + {3'd0, step[0], 1'b0} + 6'(l))
-        6'd0, 6'd8, 6'd15, 6'd21, 6'd26, 6'd30, 6'd33, 6'd35: candidate_diagonal[l] = 1'b1;
-        default:                                              candidate_diagonal[l] = 1'b0;
-      endcase
     end
   end
 
@@ -442,6 +444,8 @@ module minv_collector (
   // Position assembly and bank requests
   // ---------------------------------------------------------------------------
 
+  // Even slots hold positions (2w, 2w + 1) in word w and end in the shared
+  // word; odd slots start in it and hold (2w - 1, 2w) in word w.
   logic [8:0]   half_word;
   logic         odd_slot;
   logic [7:0]   base_word;
@@ -449,22 +453,22 @@ module minv_collector (
   logic [127:0] position_value;
   logic [3:0]   position;
   logic         position_done;
-  logic [127:0] low_position;
+  logic [127:0] high_position;
   logic [127:0] shared;
   logic [2:0]   shared_read;
 
   assign odd_slot       = half_word[0];
   assign base_word      = half_word[8:1];
-  assign position       = part_step[4:1];
+  assign position       = 4'd8 - part_step[4:1];
   assign position_done  = part_valid & part_step[0];
-  assign position_value = {part_entry[1], part_entry[0], first_pair};
+  assign position_value = {first_pair, part_entry[1], part_entry[0]};
 
   always_ff @(posedge clk) begin
     if (part_valid && !part_step[0]) begin
       first_pair <= {part_entry[1], part_entry[0]};
     end
     if (position_done) begin
-      low_position <= position_value;
+      high_position <= position_value;
     end
     if (shared_read[2]) begin
       for (int b = 0; b < 4; b++) begin
@@ -476,10 +480,10 @@ module minv_collector (
   always_comb begin
     bank_request    = 1'b0;
     bank_write      = 1'b0;
-    bank_address    = base_word + {5'd0, position[3:1]};
+    bank_address    = base_word + {5'd0, position[3:1]} + {7'd0, odd_slot & position[0]};
     bank_write_data = '0;
     for (int b = 0; b < 4; b++) begin
-      bank_write_data[64*b +: 64] = {position_value[32*b +: 32], low_position[32*b +: 32]};
+      bank_write_data[64*b +: 64] = {high_position[32*b +: 32], position_value[32*b +: 32]};
     end
     if (phase == EXPONENT) begin
       // Read the word shared with the neighbouring slot
@@ -493,7 +497,7 @@ module minv_collector (
           for (int b = 0; b < 4; b++) begin
             bank_write_data[64*b +: 64] = {shared[32*b +: 32], position_value[32*b +: 32]};
           end
-        end else if (position[0]) begin
+        end else if (!position[0]) begin
           bank_request = 1'b1;
           bank_write   = 1'b1;
         end
@@ -504,7 +508,7 @@ module minv_collector (
           for (int b = 0; b < 4; b++) begin
             bank_write_data[64*b +: 64] = {position_value[32*b +: 32], shared[32*b +: 32]};
           end
-        end else if (!position[0]) begin
+        end else if (position[0]) begin
           bank_request = 1'b1;
           bank_write   = 1'b1;
         end
@@ -518,7 +522,7 @@ module minv_collector (
 
   logic tone_end;
 
-  assign tone_end = position_done & (position == 4'd8);
+  assign tone_end = position_done & (position == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -533,6 +537,9 @@ module minv_collector (
     end else begin
       shared_read    <= {shared_read[1:0], phase == EXPONENT};
       clear_buffer   <= 2'b00;
+      if (phase == EXPONENT) begin
+        clear_buffer[read_buffer] <= 1'b1;
+      end
       tone_collected <= tone_end;
       pivot_event    <= tone_end & out_pivot;
       case (phase)
@@ -554,9 +561,8 @@ module minv_collector (
           end
           if (tone_end) begin
             phase                     <= IDLE;
-            read_buffer               <= ~read_buffer;
-            clear_buffer[read_buffer] <= 1'b1;
-            half_word                 <= (half_word == 9'(9 * (SLOTS - 1))) ? 9'd0 : half_word + 9'd9;
+            read_buffer <= ~read_buffer;
+            half_word   <= (half_word == 9'(9 * (SLOTS - 1))) ? 9'd0 : half_word + 9'd9;
           end
         end
       endcase

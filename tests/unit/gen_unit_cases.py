@@ -139,12 +139,53 @@ def write_output(path, rng, tones):
         handle.write("\n".join(lines) + "\n")
 
 
+# -----------------------------------------------------------------------------
+# Whole top: Gram packets in, inverse packets out
+# -----------------------------------------------------------------------------
+
+def gram_matrix(rng):
+    size = rng.choice([3, 20, 120])
+    b = [[complex(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(8)] for _ in range(12)]
+    full = [[sum(b[r][i].conjugate() * b[r][j] for r in range(12)) for j in range(8)] for i in range(8)]
+    largest = max(max(abs(v.real), abs(v.imag)) for row in full for v in row)
+    shift = 0
+    while largest / (1 << shift) > 32767:
+        shift += 1
+    entries = []
+    for row in range(8):
+        for col in range(row, 8):
+            value = full[row][col]
+            entries.append((m.clamp16(m.round_shift(int(value.real), shift)), m.clamp16(m.round_shift(int(value.imag), shift))))
+    return entries, min(shift + rng.randint(0, 8), 31)
+
+
+def write_smoke(path, rng, tones):
+    lines = []
+    lambdas = [(rng.randint(0, 12) << 16) | rng.randint(0, 4000) for _ in range(8)]
+    for _ in range(tones):
+        entries, exponent = gram_matrix(rng)
+        if rng.random() < 0.1:
+            entries[0] = (-5, 0)
+        out, tuser = m.invert(entries, exponent, lambdas)
+        for lam in lambdas:
+            lines.append(hex_word(lam))
+        lines.append(hex_word(exponent))
+        for beat in m.pack_beats(entries):
+            lines.append(hex_word(beat))
+        for beat in m.pack_beats(out):
+            lines.append(hex_word(beat))
+        lines.append(hex_word(tuser))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     out_dir = sys.argv[1]
     tones = int(sys.argv[2]) if len(sys.argv) > 2 else 200
     rng = random.Random(20260101)
     write_input(os.path.join(out_dir, "input_cases.hex"), rng, tones)
     write_output(os.path.join(out_dir, "output_cases.hex"), rng, tones)
+    write_smoke(os.path.join(out_dir, "smoke_cases.hex"), rng, 120)
 
 
 if __name__ == "__main__":

@@ -106,7 +106,11 @@ module minv_input_tb;
   int           phase;
 
   initial begin
-    $readmemh("build/unit/input_cases.hex", cases);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "build/unit/top";
+    end
+    $readmemh({folder, "/input_cases.hex"}, cases);
   end
 
   // ---------------------------------------------------------------------------

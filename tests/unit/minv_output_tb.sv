@@ -80,7 +80,8 @@ module minv_output_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Vectors and result sources: tile 7 first, tile 0 last, one tone per frame
+  // Vectors and result sources timed as the tiles send them: tile k starts
+  // 15 (7 - k) cycles after tile 7 and sends its beats back to back
   // ---------------------------------------------------------------------------
 
   logic [127:0] cases [TONES * RECORD];
@@ -91,7 +92,11 @@ module minv_output_tb;
   int           expected_pivots;
 
   initial begin
-    $readmemh("build/unit/output_cases.hex", cases);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "build/unit/top";
+    end
+    $readmemh({folder, "/output_cases.hex"}, cases);
   end
 
   function automatic int entry_of(input int row, input int column);
@@ -105,7 +110,7 @@ module minv_output_tb;
       @(posedge rst_n);
       for (int t = 0; t < TONES; t++) begin
         int start;
-        start = 200 + 64 * t + 9 * (7 - k) + $urandom_range(0, 3);
+        start = 200 + 64 * t + 15 * (7 - k);
         while ($time < start) begin
           @(posedge clk);
         end
@@ -117,9 +122,6 @@ module minv_output_tb;
             result_data[32*k +: 32] <= value[32*h +: 32];
             @(posedge clk);
             result_valid[k] <= 1'b0;
-            if ($urandom_range(0, 7) == 0) begin
-              @(posedge clk);
-            end
           end
         end
       end

@@ -1,0 +1,54 @@
+# =============================================================================
+# top.mk : unit tests and smoke run of the top (make -f tests/unit/top.mk)
+# =============================================================================
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD := $(ROOT)/build/unit/top
+FLOW_HOME ?= /opt/orfs/flow
+VERILATOR ?= verilator
+FLAGS     := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
+
+# Kit model of the clock gate cell, read where it is installed
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+COMMON := $(ROOT)/rtl/minv_pkg.sv \
+          $(ROOT)/rtl/minv_clock_gate.sv \
+          $(ROOT)/rtl/minv_sram_256x64.sv \
+          $(ROOT)/tb/models/fakeram_256x64.sv
+
+INPUT  := $(ROOT)/rtl/minv_feeder.sv $(ROOT)/rtl/minv_launcher.sv $(ROOT)/tests/unit/minv_input_tb.sv
+OUTPUT := $(ROOT)/rtl/minv_collector.sv $(ROOT)/rtl/minv_streamer.sv $(ROOT)/tests/unit/minv_output_tb.sv
+SMOKE  := $(ROOT)/rtl/minv_sync.sv $(ROOT)/rtl/minv_reset.sv $(ROOT)/rtl/minv_regs.sv \
+          $(ROOT)/rtl/minv_image_crossing.sv $(ROOT)/rtl/minv_status_crossing.sv \
+          $(ROOT)/rtl/minv_feeder.sv $(ROOT)/rtl/minv_launcher.sv $(ROOT)/rtl/minv_collector.sv \
+          $(ROOT)/rtl/minv_streamer.sv $(wildcard $(ROOT)/rtl/minv_tile*.sv) $(ROOT)/rtl/minv.sv \
+          $(ROOT)/tests/unit/minv_smoke_tb.sv
+
+.PHONY: unit input output smoke clean
+
+unit: input output
+
+$(TOP_BUILD)/input_cases.hex: $(ROOT)/tests/unit/gen_unit_cases.py $(ROOT)/model/minv_model.py
+	mkdir -p $(TOP_BUILD)
+	python3 $(ROOT)/tests/unit/gen_unit_cases.py $(TOP_BUILD) 200
+
+$(TOP_BUILD)/output_cases.hex $(TOP_BUILD)/smoke_cases.hex: $(TOP_BUILD)/input_cases.hex
+
+# Each run must end with its PASS line
+input: $(TOP_BUILD)/input_cases.hex
+	$(VERILATOR) $(FLAGS) --top-module minv_input_tb -Mdir $(TOP_BUILD)/input $(COMMON) $(INPUT) -v $(KIT_CELLS) > $(TOP_BUILD)/input_build.log
+	$(TOP_BUILD)/input/Vminv_input_tb +cases=$(TOP_BUILD) | tee $(TOP_BUILD)/input.log
+	grep -q "^UNIT PASS" $(TOP_BUILD)/input.log
+
+output: $(TOP_BUILD)/output_cases.hex
+	$(VERILATOR) $(FLAGS) --top-module minv_output_tb -Mdir $(TOP_BUILD)/output $(COMMON) $(OUTPUT) -v $(KIT_CELLS) > $(TOP_BUILD)/output_build.log
+	$(TOP_BUILD)/output/Vminv_output_tb +cases=$(TOP_BUILD) | tee $(TOP_BUILD)/output.log
+	grep -q "^UNIT PASS" $(TOP_BUILD)/output.log
+
+smoke: $(TOP_BUILD)/smoke_cases.hex
+	$(VERILATOR) $(FLAGS) --top-module minv_smoke_tb -Mdir $(TOP_BUILD)/smoke $(COMMON) $(SMOKE) -v $(KIT_CELLS) > $(TOP_BUILD)/smoke_build.log
+	$(TOP_BUILD)/smoke/Vminv_smoke_tb +cases=$(TOP_BUILD) | tee $(TOP_BUILD)/smoke.log
+	grep -q "^SMOKE PASS" $(TOP_BUILD)/smoke.log
+
+clean:
+	rm -rf $(TOP_BUILD)
