@@ -44,6 +44,17 @@ module minv_tile
   end
 
   // ---------------------------------------------------------------------------
+  // Tile index
+  // ---------------------------------------------------------------------------
+
+  // The index is tied at the top. It is registered so that no path starts at its port.
+  logic [2:0] index;
+
+  always_ff @(posedge clk) begin
+    index <= tile_index;
+  end
+
+  // ---------------------------------------------------------------------------
   // Chain inputs
   // ---------------------------------------------------------------------------
 
@@ -58,14 +69,14 @@ module minv_tile
       forward_valid <= 1'b0;
       back_valid    <= 1'b0;
     end else begin
-      forward_valid <= (tile_index == 3'd0) ? feed_valid : west_in_valid;
+      forward_valid <= (index == 3'd0) ? feed_valid : west_in_valid;
       back_valid    <= east_in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tile_index == 3'd0 ? feed_valid : west_in_valid) begin
-      forward_value <= (tile_index == 3'd0) ? feed_data[61:0] : west_in_data[61:0];
+    if (index == 3'd0 ? feed_valid : west_in_valid) begin
+      forward_value <= (index == 3'd0) ? feed_data[61:0] : west_in_data[61:0];
     end
   end
 
@@ -148,7 +159,7 @@ module minv_tile
   ) u_east (
     .clk            (clk),
     .rst_n          (reset_n),
-    .tile_index     (tile_index),
+    .tile_index     (index),
     .issue_enable   (east_slot),
     .in_valid       (forward_valid),
     .in_value       (forward_value),
@@ -202,7 +213,7 @@ module minv_tile
   ) u_west (
     .clk            (clk),
     .rst_n          (reset_n),
-    .tile_index     (tile_index),
+    .tile_index     (index),
     .issue_enable   (west_slot),
     .in_valid       (back_valid),
     .in_value       (back_value),
