@@ -74,16 +74,12 @@ module minv_tile
     end
   end
 
+  // The data registers load in every cycle, so that no valid input fans out to them.
+  // With one lane a back-substitution entry may be used a cycle after its valid,
+  // which is safe because the neighbour holds each beat for a whole slot.
   always_ff @(posedge clk) begin
-    if (index == 3'd0 ? feed_valid : west_in_valid) begin
-      forward_value <= (index == 3'd0) ? feed_data[61:0] : west_in_data[61:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (east_in_valid) begin
-      back_value <= east_in_data[61:0];
-    end
+    forward_value <= (index == 3'd0) ? feed_data[61:0] : west_in_data[61:0];
+    back_value    <= east_in_data[61:0];
   end
 
   // ---------------------------------------------------------------------------

@@ -69,8 +69,14 @@ module minv_tile_east
   assign head       = queue[read_pointer];
   assign head_valid = queue_count != '0;
 
+  // The pivot of a tone that finds the queue empty goes straight to the root, one cycle early.
+  logic push;
+  logic bypass;
+
+  assign push = in_valid && !bypass;
+
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (push) begin
       queue[write_pointer] <= in_value;
     end
   end
@@ -81,13 +87,13 @@ module minv_tile_east
       read_pointer  <= '0;
       queue_count   <= '0;
     end else begin
-      if (in_valid) begin
+      if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      queue_count <= queue_count + (POINTER_BITS+1)'(in_valid) - (POINTER_BITS+1)'(pop);
+      queue_count <= queue_count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
     end
   end
 
@@ -156,10 +162,11 @@ module minv_tile_east
   end
 
   assign lane_valid  = issue_enable && ready;
-  assign pivot_valid = (phase == PHASE_PIVOT) && head_valid;
-  assign pivot_value = head;
+  assign bypass      = (phase == PHASE_PIVOT) && !head_valid && in_valid;
+  assign pivot_valid = (phase == PHASE_PIVOT) && (head_valid || in_valid);
+  assign pivot_value = head_valid ? head : in_value;
   assign store_write = (phase == PHASE_DONE) && (&column_valid) && !store_full;
-  assign pop         = pivot_valid || (lane_valid && !own);
+  assign pop         = (pivot_valid && head_valid) || (lane_valid && !own);
 
   // Next step of the program: row and column run over the stream order of this tile.
   always_comb begin
@@ -270,7 +277,7 @@ module minv_tile_east
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(in_valid && !pop && queue_count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
+      assert (!(push && !pop && queue_count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
         else $error("entry queue overflow");
       assert (!(phase == PHASE_DONE && (&column_valid) && store_full))
         else $error("column store full");

@@ -123,13 +123,14 @@ module minv_tile_rsqrt
   end
 
   // ---------------------------------------------------------------------------
-  // Mantissa times seed squared, in two halves
+  // Mantissa times seed squared, in three parts
   // ---------------------------------------------------------------------------
 
   logic               scaled_valid;
   logic [11:0]        scaled_seed;
-  logic [35:0]        scaled_high;
-  logic [35:0]        scaled_low;
+  logic [31:0]        scaled_high;
+  logic [31:0]        scaled_middle;
+  logic [31:0]        scaled_low;
   logic signed [11:0] scaled_half_scale;
   logic               scaled_clamp;
   logic               scaled_sat;
@@ -144,8 +145,9 @@ module minv_tile_rsqrt
 
   always_ff @(posedge clk) begin
     scaled_seed       <= square_seed;
-    scaled_high       <= square_mantissa * square[23:12];
-    scaled_low        <= square_mantissa * square[11:0];
+    scaled_high       <= square_mantissa * square[23:16];
+    scaled_middle     <= square_mantissa * square[15:8];
+    scaled_low        <= square_mantissa * square[7:0];
     scaled_half_scale <= square_half_scale;
     scaled_clamp      <= square_clamp;
     scaled_sat        <= square_sat;
@@ -155,14 +157,16 @@ module minv_tile_rsqrt
   // Newton-Raphson correction term
   // ---------------------------------------------------------------------------
 
-  // T has 24 fraction bits after rounding away 20 bits, and W = 3 - T stays positive.
-  logic [47:0] scaled_sum;
-  logic [27:0] product_rounded;
+  // W = 3 * 2^24 - rnd(X, 20) equals (3 * 2^44 + 2^19 - 1 - X) >> 20, which needs one adder.
+  // W stays positive and below 2^26 for every normalized pivot.
+  localparam logic [46:0] CORRECTION_BASE = 47'h3000_0007_FFFF;
+
+  logic [46:0] correction_sum;
   logic [25:0] correction_next;
 
-  assign scaled_sum      = ({12'd0, scaled_high} << 12) + {12'd0, scaled_low} + 48'h80000;
-  assign product_rounded = scaled_sum[47:20];
-  assign correction_next = 26'(28'h3000000 - product_rounded);
+  assign correction_sum  = CORRECTION_BASE - ({15'd0, scaled_high} << 16) - ({15'd0, scaled_middle} << 8)
+                         - {15'd0, scaled_low};
+  assign correction_next = correction_sum[45:20];
 
   logic               correction_valid;
   logic [11:0]        correction_seed;
@@ -188,11 +192,12 @@ module minv_tile_rsqrt
   end
 
   // ---------------------------------------------------------------------------
-  // Seed times correction
+  // Seed times correction, in two halves
   // ---------------------------------------------------------------------------
 
   logic               refined_valid;
-  logic [37:0]        refined;
+  logic [24:0]        refined_high;
+  logic [24:0]        refined_low;
   logic signed [11:0] refined_half_scale;
   logic               refined_clamp;
   logic               refined_sat;
@@ -206,24 +211,50 @@ module minv_tile_rsqrt
   end
 
   always_ff @(posedge clk) begin
-    refined            <= correction_seed * correction;
+    refined_high       <= correction_seed * correction[25:13];
+    refined_low        <= correction_seed * correction[12:0];
     refined_half_scale <= correction_half_scale;
     refined_clamp      <= correction_clamp;
     refined_sat        <= correction_sat;
   end
 
   // ---------------------------------------------------------------------------
-  // Rounding and normalization
+  // Rounding and limit
+  // ---------------------------------------------------------------------------
+
+  // Y1 = rnd(Z, 13) with Z = high * 2^13 + low, so the high half adds in unshifted.
+  logic [25:0] rounded;
+
+  assign rounded = {1'b0, refined_high} + (({1'b0, refined_low} + 26'h1000) >> 13);
+
+  logic               limited_valid;
+  logic [22:0]        limited;
+  logic signed [11:0] limited_half_scale;
+  logic               limited_clamp;
+  logic               limited_sat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limited_valid <= 1'b0;
+    end else begin
+      limited_valid <= refined_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    limited            <= (rounded > 26'h7FFFFF) ? 23'h7FFFFF : rounded[22:0];
+    limited_half_scale <= refined_half_scale;
+    limited_clamp      <= refined_clamp;
+    limited_sat        <= refined_sat;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Normalization
   // ---------------------------------------------------------------------------
 
   // The result leaves unregistered, because the tile's column register takes it.
-  logic [24:0]        rounded;
-  logic [22:0]        limited;
   logic [4:0]         leading;
   logic signed [11:0] result_exponent;
-
-  assign rounded = 25'((refined + 38'h1000) >> 13);
-  assign limited = (rounded > 25'h7FFFFF) ? 23'h7FFFFF : rounded[22:0];
 
   always_comb begin
     leading = 5'd23;
@@ -234,13 +265,13 @@ module minv_tile_rsqrt
     end
   end
 
-  assign result_exponent = -12'sd23 - refined_half_scale - 12'(leading);
+  assign result_exponent = -12'sd23 - limited_half_scale - 12'(leading);
 
-  assign out_valid          = refined_valid;
+  assign out_valid          = limited_valid;
   assign out_value.re       = 24'(limited << leading);
   assign out_value.im       = '0;
   assign out_value.exponent = result_exponent;
-  assign out_value.clamp    = refined_clamp;
-  assign out_value.sat      = refined_sat;
+  assign out_value.clamp    = limited_clamp;
+  assign out_value.sat      = limited_sat;
 
 endmodule
