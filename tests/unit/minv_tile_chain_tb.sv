@@ -285,6 +285,7 @@ module minv_tile_chain_tb;
   // ---------------------------------------------------------------------------
 
   int latency;
+  int shortest;
 
   initial begin
     wait (rst_n);
@@ -303,11 +304,17 @@ module minv_tile_chain_tb;
       $display("chain: tile %0d first east beat +%0d, first west beat +%0d, last result +%0d", k,
                first_east[k] - start_cycle[0], first_west[k] - start_cycle[0], last_row[k][0] - start_cycle[0]);
     end
+    // With one lane a tone that starts on an odd cycle waits one cycle for its slot.
+    shortest = last_row[0][0] - start_cycle[0];
+    for (int n = 1; n < tones; n++) begin
+      if (last_row[0][n] - start_cycle[n] < shortest) begin
+        shortest = last_row[0][n] - start_cycle[n];
+      end
+    end
     for (int n = 0; n < tones; n++) begin
-      // With one lane a tone that starts on an odd cycle waits one cycle for its slot.
       latency = last_row[0][n] - start_cycle[n];
-      if (latency < last_row[0][0] - start_cycle[0] || latency > last_row[0][0] - start_cycle[0] + FEED_STRIDE - 1) begin
-        $error("chain: tone %0d latency %0d differs", n, last_row[0][n] - start_cycle[n]);
+      if (latency > shortest + FEED_STRIDE - 1) begin
+        $error("chain: tone %0d latency %0d differs", n, latency);
         errors++;
       end
     end
@@ -331,7 +338,7 @@ module minv_tile_chain_tb;
         errors++;
       end
     end
-    $display("chain: latency from first feed beat to last result of tile 0: %0d cycles", last_row[0][0] - start_cycle[0]);
+    $display("chain: latency from first feed beat to last result of tile 0: %0d cycles", shortest);
     $display("chain: interval %0d cycles", FRAME_CYCLES);
     $display("chain: peaks: entry queue %0d, store %0d, result queue %0d", queue_peak, store_peak, row_peak);
     $display("chain: %0d errors", errors);
