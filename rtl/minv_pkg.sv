@@ -8,7 +8,7 @@ package minv_pkg;
   // Lanes and frame
   // ---------------------------------------------------------------------------
 
-  localparam int LANES        = 2;
+  localparam int LANES        = 1;
   localparam int FRAME_CYCLES = 128 / LANES;
 
   // ---------------------------------------------------------------------------
