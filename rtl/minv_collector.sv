@@ -99,11 +99,12 @@ module minv_collector (
 
     logic        high;
     logic        nonzero;
-    logic [11:0] exponent;
+    logic        tracked;
+    logic        tracked_parity;
+    logic [11:0] tracked_exponent;
 
-    assign high     = beat_valid[k] & count[k][0];
-    assign exponent = beat_data[k][27:16];
-    assign nonzero  = ~(zero_low[k] & (beat_data[k][15:0] == 16'd0));
+    assign high    = beat_valid[k] & count[k][0];
+    assign nonzero = ~(zero_low[k] & (beat_data[k][15:0] == 16'd0));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -125,10 +126,27 @@ module minv_collector (
       end
     end
 
+    // The largest exponent is tracked a cycle after the beat, still ahead of
+    // the write-out, which reads it two cycles after the tile's last beat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tracked <= 1'b0;
+      end else begin
+        tracked <= high & nonzero;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tracked_parity   <= parity[k];
+      tracked_exponent <= beat_data[k][27:16];
+    end
+
     for (genvar p = 0; p < 2; p++) begin : g_buffer
       logic mine;
+      logic larger;
 
-      assign mine = high & (parity[k] == p);
+      assign mine   = high & (parity[k] == p);
+      assign larger = tracked & (tracked_parity == p);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -141,21 +159,23 @@ module minv_collector (
           seen[p][k]            <= 1'b0;
           clamp_flag[p][k]      <= 1'b0;
           saturation_flag[p][k] <= 1'b0;
-        end else if (mine) begin
-          if (count[k] == LAST_BEAT) begin
+        end else begin
+          if (mine && count[k] == LAST_BEAT) begin
             done[p][k] <= 1'b1;
           end
-          if (nonzero) begin
+          if (larger) begin
             seen[p][k] <= 1'b1;
           end
-          clamp_flag[p][k]      <= clamp_flag[p][k] | beat_data[k][28];
-          saturation_flag[p][k] <= saturation_flag[p][k] | beat_data[k][29];
+          if (mine) begin
+            clamp_flag[p][k]      <= clamp_flag[p][k] | beat_data[k][28];
+            saturation_flag[p][k] <= saturation_flag[p][k] | beat_data[k][29];
+          end
         end
       end
 
       always_ff @(posedge clk) begin
-        if (mine && nonzero && (!seen[p][k] || $signed(exponent) > $signed(largest[p][k]))) begin
-          largest[p][k] <= exponent;
+        if (larger && (!seen[p][k] || $signed(tracked_exponent) > $signed(largest[p][k]))) begin
+          largest[p][k] <= tracked_exponent;
         end
       end
     end
@@ -323,13 +343,16 @@ module minv_collector (
   logic [4:0]  select_step;
   logic [23:0] select_mantissa [2][2];
   logic [4:0]  select_shift [2];
+  logic [25:0] select_half [2];
+  logic [4:0]  capped_shift [2];
   logic        select_negative [2];
   logic        select_diagonal [2];
   logic [13:0] raw_shift [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      raw_shift[l] = {{6{out_exponent[7]}}, out_exponent} - {{2{candidate[l][11]}}, candidate[l][11:0]};
+      raw_shift[l]    = {{6{out_exponent[7]}}, out_exponent} - {{2{candidate[l][11]}}, candidate[l][11:0]};
+      capped_shift[l] = ($signed(raw_shift[l]) > 14'sd25) ? 5'd25 : raw_shift[l][4:0];
     end
   end
 
@@ -348,7 +371,8 @@ module minv_collector (
         select_mantissa[l][0] <= candidate[l][59:36];
         select_mantissa[l][1] <= candidate[l][35:12];
         select_negative[l]    <= raw_shift[l][13];
-        select_shift[l]       <= ($signed(raw_shift[l]) > 14'sd25) ? 5'd25 : raw_shift[l][4:0];
+        select_shift[l]       <= capped_shift[l];
+        select_half[l]        <= (capped_shift[l] == 5'd0) ? 26'd0 : 26'd1 << (capped_shift[l] - 5'd1);
         select_diagonal[l]    <= candidate_diagonal[l];
       end
     end
@@ -377,8 +401,8 @@ module minv_collector (
         bias_shift[l]    <= select_shift[l];
         bias_diagonal[l] <= select_diagonal[l];
         for (int h = 0; h < 2; h++) begin
-          bias_sum[l][h] <= {{3{select_mantissa[l][h][23]}}, select_mantissa[l][h]}
-                          + ((select_shift[l] == 5'd0) ? 27'd0 : (27'd1 << (select_shift[l] - 5'd1)) - {26'd0, select_mantissa[l][h][23]});
+          bias_sum[l][h] <= {{3{select_mantissa[l][h][23]}}, select_mantissa[l][h]} + {1'b0, select_half[l]}
+                          - {26'd0, select_mantissa[l][h][23] & (select_shift[l] != 5'd0)};
           if (select_mantissa[l][h] == 24'd0) begin
             bias_special[l][h] <= 2'd1;
           end else if (select_negative[l]) begin
@@ -391,29 +415,55 @@ module minv_collector (
     end
   end
 
-  // Stage 3: shift and clamp; the diagonal's imaginary half carries the tone's tuser
+  // Stage 3: shift
+  logic        shift_valid;
+  logic [4:0]  shift_step;
+  logic [26:0] shift_value [2][2];
+  logic [1:0]  shift_special [2][2];
+  logic        shift_diagonal [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= bias_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bias_valid) begin
+      shift_step <= bias_step;
+      for (int l = 0; l < 2; l++) begin
+        shift_diagonal[l] <= bias_diagonal[l];
+        for (int h = 0; h < 2; h++) begin
+          shift_value[l][h]   <= $signed(bias_sum[l][h]) >>> bias_shift[l];
+          shift_special[l][h] <= bias_special[l][h];
+        end
+      end
+    end
+  end
+
+  // Stage 4: clamp; the diagonal's imaginary half carries the tone's tuser
   logic        part_valid;
   logic [4:0]  part_step;
   logic [31:0] part_entry [2];
   logic [15:0] part_value [2][2];
-  logic [26:0] part_shifted [2][2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int h = 0; h < 2; h++) begin
-        part_shifted[l][h] = $signed(bias_sum[l][h]) >>> bias_shift[l];
-        if (bias_special[l][h] == 2'd1) begin
+        if (shift_special[l][h] == 2'd1) begin
           part_value[l][h] = 16'd0;
-        end else if (bias_special[l][h] == 2'd2) begin
+        end else if (shift_special[l][h] == 2'd2) begin
           part_value[l][h] = 16'h8000;
-        end else if (bias_special[l][h] == 2'd3) begin
+        end else if (shift_special[l][h] == 2'd3) begin
           part_value[l][h] = 16'h7FFF;
-        end else if ($signed(part_shifted[l][h]) > 27'sd32767) begin
+        end else if ($signed(shift_value[l][h]) > 27'sd32767) begin
           part_value[l][h] = 16'h7FFF;
-        end else if ($signed(part_shifted[l][h]) < -27'sd32768) begin
+        end else if ($signed(shift_value[l][h]) < -27'sd32768) begin
           part_value[l][h] = 16'h8000;
         end else begin
-          part_value[l][h] = part_shifted[l][h][15:0];
+          part_value[l][h] = shift_value[l][h][15:0];
         end
       end
     end
@@ -423,15 +473,15 @@ module minv_collector (
     if (!rst_n) begin
       part_valid <= 1'b0;
     end else begin
-      part_valid <= bias_valid;
+      part_valid <= shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bias_valid) begin
-      part_step <= bias_step;
+    if (shift_valid) begin
+      part_step <= shift_step;
       for (int l = 0; l < 2; l++) begin
-        if (bias_diagonal[l]) begin
+        if (shift_diagonal[l]) begin
           part_entry[l] <= {6'd0, out_saturation, out_pivot, out_exponent, part_value[l][0]};
         end else begin
           part_entry[l] <= {part_value[l][1], part_value[l][0]};

@@ -85,15 +85,14 @@ module minv_feeder (
     return bias;
   endfunction
 
-  // Shift a diagonal sum and clamp it to 16 bits
+  // Shift a diagonal sum to 16 bits. Every diagonal is at most 16 + shift bits
+  // wide, so the rounded value lies in [-2^15, 2^15] and only 2^15 clamps.
   function automatic logic [15:0] diagonal_clamp(input logic [49:0] sum, input logic [5:0] shift);
-    logic signed [49:0] shifted;
-    logic [15:0]        result;
+    logic [49:0] shifted;
+    logic [15:0] result;
     shifted = $signed(sum) >>> shift;
-    if (shifted > 50'sd32767) begin
+    if (shifted[16:15] == 2'b01) begin
       result = 16'h7FFF;
-    end else if (shifted < -50'sd32768) begin
-      result = 16'h8000;
     end else begin
       result = shifted[15:0];
     end
@@ -129,7 +128,6 @@ module minv_feeder (
   logic       drop_current;
   logic       drop_new;
   logic       in_packet_next;
-  logic [6:0] reserved_next;
   logic [1:0] full_next;
   logic       write_select_next;
   logic       release_buffer;
@@ -155,18 +153,47 @@ module minv_feeder (
     end
   end
 
-  // Reserved slots: a packet in reception, staged tones and tones in the ring
-  assign reserved_next = {1'b0, reserved} + {6'd0, start_new} - {6'd0, drop_current} - {6'd0, drop_new} - {6'd0, slot_free};
+  // Reserved slots: a packet in reception, staged tones and tones in the ring.
+  // The count takes each step a cycle late, and the room for the next beat
+  // adds the step at the port, to keep the port paths short.
+  logic [5:0] reserved_now;
+  logic       room_two;
+  logic       room_one;
+  logic       room_none;
+  logic       slot_ok;
+  logic       buffer_ok;
+  logic [3:0] step;
+  logic [3:0] step_q;
+
+  assign step = {start_new, drop_current, drop_new, slot_free};
+
+  always_comb begin
+    case (step_q)
+      4'b1000:                            reserved_now = reserved + 6'd1;
+      4'b0001, 4'b0010, 4'b0100,
+      4'b1011, 4'b1101, 4'b1110:          reserved_now = reserved - 6'd1;
+      4'b0011, 4'b0101, 4'b0110, 4'b1111: reserved_now = reserved - 6'd2;
+      4'b0111:                            reserved_now = reserved - 6'd3;
+      default:                            reserved_now = reserved;
+    endcase
+  end
+
+  assign room_two  = reserved_now <= 6'(SLOTS - 2);
+  assign room_one  = reserved_now == 6'(SLOTS - 1);
+  assign room_none = reserved_now == 6'(SLOTS);
+  assign slot_ok   = room_two | (room_one & (step != 4'b1000)) | (room_none & (step[2:0] != 3'b000) & (step != 4'b1001) & (step != 4'b1010) & (step != 4'b1100));
 
   assign full_next         = (full | ({1'b0, complete} << write_select)) & ~({1'b0, start_write} << next_read);
   assign write_select_next = write_select ^ complete;
-  assign new_ok            = enable & image_valid & ~image_pending & (reserved_next < 7'(SLOTS)) & ~full_next[write_select_next];
+  assign buffer_ok         = complete ? ~(full[~write_select] & ~(start_write & (next_read == ~write_select))) : ~(full[write_select] & ~(start_write & (next_read == write_select)));
+  assign new_ok            = enable & image_valid & ~image_pending & slot_ok & buffer_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet    <= 1'b0;
       count        <= 4'd0;
       reserved     <= 6'd0;
+      step_q       <= 4'd0;
       full         <= 2'b00;
       write_select <= 1'b0;
       gram_ready   <= 1'b0;
@@ -178,7 +205,8 @@ module minv_feeder (
       end else if (continuing) begin
         count <= count + 4'd1;
       end
-      reserved     <= reserved_next[5:0];
+      reserved     <= reserved_now;
+      step_q       <= step;
       full         <= full_next;
       write_select <= write_select_next;
       gram_ready   <= in_packet_next | new_ok;
@@ -209,58 +237,79 @@ module minv_feeder (
     end
   end
 
+  // Loaded every cycle and qualified by beat1_valid, to keep the port's
+  // acceptance off a wide enable
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat1_first    <= start_new;
-      beat1_complete <= complete;
-      beat1_index    <= start_new ? 4'd0 : count;
-      beat1_buffer   <= write_select;
-      beat1_data     <= gram_tdata;
-    end
+    beat1_first    <= start_new;
+    beat1_complete <= complete;
+    beat1_index    <= next_index;
+    beat1_buffer   <= write_select;
+    beat1_data     <= gram_tdata;
     if (start_new) begin
       beat1_exponent <= gram_tuser[4:0];
     end
   end
 
-  assign take_ok = ~in_packet & ~beat1_valid;
+  // A new image is taken only while no beat can be accepted, since the lambda
+  // of a beat is chosen as it is accepted
+  assign take_ok = ~in_packet & ~beat1_valid & ~gram_ready;
 
-  // Diagonal A of each beat; beat 8 also holds diagonal 7 in field 3
+  // Diagonal A of each beat; beat 8 also holds diagonal 7 in field 3. The
+  // lambda is chosen from the beat count as the beat is accepted.
+  logic [3:0]  next_index;
+  logic [20:0] count_lambda;
+  logic [1:0]  count_field;
+  logic        count_has_a;
+  logic [1:0]  beat1_field;
+
+  assign next_index = start_new ? 4'd0 : count;
+
   always_comb begin
-    has_a      = 1'b1;
-    lambda_a   = lambdas[20:0];
-    diagonal_a = beat1_data[15:0];
-    case (beat1_index)
-      4'd0: begin
-        lambda_a   = lambdas[0*21 +: 21];
-        diagonal_a = beat1_data[0*32 +: 16];
-      end
+    count_has_a  = 1'b1;
+    count_lambda = lambdas[0*21 +: 21];
+    count_field  = 2'd0;
+    case (count)
       4'd2: begin
-        lambda_a   = lambdas[1*21 +: 21];
-        diagonal_a = beat1_data[0*32 +: 16];
+        count_lambda = lambdas[1*21 +: 21];
+        count_field  = 2'd0;
       end
       4'd3: begin
-        lambda_a   = lambdas[2*21 +: 21];
-        diagonal_a = beat1_data[3*32 +: 16];
+        count_lambda = lambdas[2*21 +: 21];
+        count_field  = 2'd3;
       end
       4'd5: begin
-        lambda_a   = lambdas[3*21 +: 21];
-        diagonal_a = beat1_data[1*32 +: 16];
+        count_lambda = lambdas[3*21 +: 21];
+        count_field  = 2'd1;
       end
       4'd6: begin
-        lambda_a   = lambdas[4*21 +: 21];
-        diagonal_a = beat1_data[2*32 +: 16];
+        count_lambda = lambdas[4*21 +: 21];
+        count_field  = 2'd2;
       end
       4'd7: begin
-        lambda_a   = lambdas[5*21 +: 21];
-        diagonal_a = beat1_data[2*32 +: 16];
+        count_lambda = lambdas[5*21 +: 21];
+        count_field  = 2'd2;
       end
       4'd8: begin
-        lambda_a   = lambdas[6*21 +: 21];
-        diagonal_a = beat1_data[1*32 +: 16];
+        count_lambda = lambdas[6*21 +: 21];
+        count_field  = 2'd1;
       end
-      default: has_a = 1'b0;
+      default: count_has_a = 1'b0;
     endcase
   end
+
+  logic [20:0] beat1_lambda;
+  logic        beat1_has_a;
+
+  always_ff @(posedge clk) begin
+    beat1_lambda <= count_lambda;
+    beat1_field  <= count_field;
+    beat1_has_a  <= count_has_a;
+  end
+
+  // The first beat of a packet always holds diagonal 0
+  assign lambda_a   = beat1_first ? lambdas[0*21 +: 21] : beat1_lambda;
+  assign has_a      = beat1_first | beat1_has_a;
+  assign diagonal_a = beat1_first ? beat1_data[15:0] : beat1_data[32*beat1_field +: 16];
 
   logic         beat2_valid;
   logic         beat2_first;
@@ -310,18 +359,32 @@ module minv_feeder (
   assign sum_a = {{33{beat2_diagonal_a[15]}}, beat2_diagonal_a} + {1'b0, term_a};
   assign sum_b = {{33{beat2_diagonal_b[15]}}, beat2_diagonal_b} + {1'b0, term_b};
 
-  always_comb begin
-    magnitude_next = beat2_first ? 48'd0 : magnitude;
-    if (beat2_has_a) begin
-      magnitude_next = magnitude_next | (sum_a[47:0] ^ {48{sum_a[48]}});
-    end
-    if (beat2_last) begin
-      magnitude_next = magnitude_next | (sum_b[47:0] ^ {48{sum_b[48]}});
+  // Magnitudes are ORed a stage later, off the adders' path
+  logic        beat3_valid;
+  logic        beat3_first;
+  logic [47:0] magnitude_a;
+  logic [47:0] magnitude_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat3_valid <= 1'b0;
+    end else begin
+      beat3_valid <= beat2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat2_valid) begin
+      beat3_first <= beat2_first;
+      magnitude_a <= beat2_has_a ? sum_a[47:0] ^ {48{sum_a[48]}} : 48'd0;
+      magnitude_b <= beat2_last ? sum_b[47:0] ^ {48{sum_b[48]}} : 48'd0;
+    end
+  end
+
+  assign magnitude_next = (beat3_first ? 48'd0 : magnitude) | magnitude_a | magnitude_b;
+
+  always_ff @(posedge clk) begin
+    if (beat3_valid) begin
       magnitude <= magnitude_next;
     end
   end
@@ -330,6 +393,9 @@ module minv_feeder (
   logic       beat3_complete;
   logic       beat3_buffer;
   logic [4:0] beat3_exponent;
+  logic       beat4_complete;
+  logic       beat4_buffer;
+  logic [4:0] beat4_exponent;
   logic [5:0] length;
   logic [5:0] common;
   logic [1:0] shift_valid;
@@ -339,8 +405,10 @@ module minv_feeder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat3_complete <= 1'b0;
+      beat4_complete <= 1'b0;
     end else begin
       beat3_complete <= beat2_valid & beat2_complete;
+      beat4_complete <= beat3_complete;
     end
   end
 
@@ -349,15 +417,17 @@ module minv_feeder (
       beat3_buffer   <= beat2_buffer;
       beat3_exponent <= beat2_exponent;
     end
+    beat4_buffer   <= beat3_buffer;
+    beat4_exponent <= beat3_exponent;
   end
 
   assign length = bit_length(magnitude);
   assign common = (length > 6'd15) ? length - 6'd15 : 6'd0;
 
   always_ff @(posedge clk) begin
-    if (beat3_complete) begin
-      buffer_shift[beat3_buffer]    <= common;
-      buffer_exponent[beat3_buffer] <= {2'b00, beat3_exponent} + {1'b0, common};
+    if (beat4_complete) begin
+      buffer_shift[beat4_buffer]    <= common;
+      buffer_exponent[beat4_buffer] <= {2'b00, beat4_exponent} + {1'b0, common};
     end
   end
 
@@ -440,7 +510,7 @@ module minv_feeder (
         read_select <= ~read_select;
       end
       for (int b = 0; b < 2; b++) begin
-        if (beat3_complete && beat3_buffer == 1'(b)) begin
+        if (beat4_complete && beat4_buffer == 1'(b)) begin
           shift_valid[b] <= 1'b1;
         end else if (start_write && next_read == 1'(b)) begin
           shift_valid[b] <= 1'b0;
@@ -460,7 +530,14 @@ module minv_feeder (
   logic [5:0]   head_shift;
   logic [127:0] head_rounded;
 
-  assign head_shift = buffer_shift[read_select];
+  logic [6:0]   head_exponent;
+
+  always_ff @(posedge clk) begin
+    if (start_write) begin
+      head_shift    <= buffer_shift[next_read];
+      head_exponent <= buffer_exponent[next_read];
+    end
+  end
 
   for (genvar f = 0; f < 8; f++) begin : g_round
     assign head_rounded[16*f +: 16] = round16(head[16*f +: 16], head_shift);
@@ -478,7 +555,7 @@ module minv_feeder (
     if (write_active) begin
       round1_position <= write_position;
       round1_shift    <= head_shift;
-      round1_exponent <= buffer_exponent[read_select];
+      round1_exponent <= head_exponent;
       round1_data     <= head_rounded;
       round1_sum_a    <= {head[176], head[176:128]} + diagonal_bias(head[176:128], head_shift);
       round1_sum_b    <= {diagonal_b[read_select][48], diagonal_b[read_select]} + diagonal_bias(diagonal_b[read_select], head_shift);

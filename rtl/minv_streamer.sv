@@ -147,7 +147,11 @@ module minv_streamer (
       if (pop) begin
         read_pointer <= ~read_pointer;
       end
-      queue_count   <= queue_count + {1'b0, flight[2]} - {1'b0, pop};
+      if (flight[2] && !pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (pop && !flight[2]) begin
+        queue_count <= queue_count - 2'd1;
+      end
       if (load) begin
         out_valid <= queue_count != 2'd0;
       end

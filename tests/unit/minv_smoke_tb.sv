@@ -133,7 +133,7 @@ module minv_smoke_tb;
     rst_n     <= 1'b1;
     reg_rst_n <= 1'b1;
     register_access(1'b0, 8'h00, 32'd0, value);
-    if (value != 32'h4D49_0002) begin
+    if (value != 32'h4D49_0000 + 32'(minv_pkg::LANES)) begin
       $display("ID %h", value);
       errors++;
     end
@@ -204,7 +204,11 @@ module minv_smoke_tb;
       errors++;
     end
     if (out_tones == TONES) begin
-      $display("first tone out at cycle %0d, interval over tones 40 to 110: %0.2f cycles", last_cycle[0], real'(last_cycle[110] - last_cycle[40]) / 70.0);
+      $display("first tone out at cycle %0d, interval over tones 40 to 110: %0.2f cycles at %0d lanes", last_cycle[0], real'(last_cycle[110] - last_cycle[40]) / 70.0, minv_pkg::LANES);
+      if (real'(last_cycle[110] - last_cycle[40]) / 70.0 > real'(minv_pkg::FRAME_CYCLES)) begin
+        $display("interval above one frame");
+        errors++;
+      end
     end
     $display("tones %0d errors %0d", out_tones, errors);
     if (errors == 0) begin
