@@ -94,6 +94,19 @@ $(2)/gpl.done: $(2)/floorplan.done
 $(2)/place.done: $(2)/gpl.done
 	$$(call layout,flow/$(1)/config.mk,$(2)/orfs,$(3),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	touch $$@
+
+# DEF and netlist of each stage, for sign-off's early run and the checks
+$(2)/floorplan.def: $(2)/floorplan.done
+	EXPORT_ODB=$(2)/orfs/results/asap7/$(1)/base/2_floorplan.odb EXPORT_DEF=$$@ \
+	EXPORT_NETLIST=$(2)/floorplan.v $$(call layout_tcl,flow/export.tcl,$(2)/floorplan_export.log)
+
+$(2)/gpl.def: $(2)/gpl.done
+	EXPORT_ODB=$(2)/orfs/results/asap7/$(1)/base/3_3_place_gp.odb EXPORT_DEF=$$@ \
+	EXPORT_NETLIST=$(2)/gpl.v $$(call layout_tcl,flow/export.tcl,$(2)/gpl_export.log)
+
+$(2)/placed.def: $(2)/place.done
+	EXPORT_ODB=$(2)/orfs/results/asap7/$(1)/base/3_place.odb EXPORT_DEF=$$@ \
+	EXPORT_NETLIST=$(2)/placed.v $$(call layout_tcl,flow/export.tcl,$(2)/placed_export.log)
 endef
 
 $(eval $(call layout_stages,minv_tile,$(TILE),$(TILE)/synth/minv_tile.v,$(TILE_SDC)))
@@ -106,6 +119,77 @@ place-tile:     place-minv_tile
 floorplan-top:  floorplan-minv
 gpl-top:        gpl-minv
 place-top:      place-minv
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECKS      := $(BUILD)/checks$(VARIANT)
+KIT_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_LEFS   := $(KIT_LEFS)
+TILE_LIBS   := $(SLOW_LIBS)
+
+# $(call check_tcl,script,design,log,settings)
+check_tcl = CHECK_DESIGN=$(2) CHECK_LIBS='$(TILE_LIBS)' CHECK_LEFS='$(TILE_LEFS)' $(4) \
+	$(call layout_tcl,$(1),$(3))
+
+# $(call expect_fail,command,log): passes only where the command fails
+expect_fail = @mkdir -p $(CHECKS); if ( $(1) ) > $(2) 2>&1; then \
+	echo "$@: a bad input passed, see $(2)" >&2; exit 1; else echo "$@: the bad input failed"; fi
+
+TILE_FLOORPLAN_SETTINGS = CHECK_LEVEL=minv_tile CHECK_NETLIST=$(TILE)/synth/minv_tile.v \
+	CHECK_LIMITS=signoff/minv_tile.limits.toml
+
+.PHONY: checks checks-bad check-slvt-tile check-outline-tile check-floorplan-tile check-placed-tile
+checks: check-slvt-tile check-outline-tile check-floorplan-tile check-placed-tile
+checks-bad: check-slvt-tile-bad check-outline-tile-bad check-floorplan-tile-bad check-placed-tile-bad
+
+check-slvt-tile: $(TILE)/synth/minv_tile.v $(TILE)/placed.def
+	$(PYTHON) scripts/check_slvt.py $(TILE)/synth/minv_tile.v
+	$(PYTHON) scripts/check_slvt.py $(TILE)/placed.def
+
+check-outline-tile: $(TILE)/floorplan.done
+	@mkdir -p $(CHECKS)
+	$(call check_tcl,scripts/check_outline.tcl,$(TILE)/orfs/results/asap7/minv_tile/base/2_floorplan.odb,$(CHECKS)/outline_tile.log)
+	@tail -2 $(CHECKS)/outline_tile.log
+
+check-floorplan-tile: $(TILE)/place.done
+	@mkdir -p $(CHECKS)
+	$(call check_tcl,scripts/check_floorplan.tcl,$(TILE)/orfs/results/asap7/minv_tile/base/3_place.odb,$(CHECKS)/floorplan_tile.log,$(TILE_FLOORPLAN_SETTINGS))
+	@tail -3 $(CHECKS)/floorplan_tile.log
+
+check-placed-tile: $(TILE)/gpl.done
+	@mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode CHECK_SDC=$(TILE_SDC) $(call check_tcl,scripts/check_placed.tcl,$(TILE)/orfs/results/asap7/minv_tile/base/3_3_place_gp.odb,$(CHECKS)/placed_tile_$$mode.log) \
+	  && tail -1 $(CHECKS)/placed_tile_$$mode.log || exit 1; \
+	done
+
+# Bad inputs, each of which its check must refuse
+check-slvt-tile-bad: $(TILE)/synth/minv_tile.v
+	@mkdir -p $(CHECKS)
+	sed -E 's/_ASAP7_75t_(L|R)\b/_ASAP7_75t_SL/g' $< > $(CHECKS)/all_slvt.v
+	$(call expect_fail,$(PYTHON) scripts/check_slvt.py $(CHECKS)/all_slvt.v,$(CHECKS)/slvt_bad.log)
+
+check-outline-tile-bad: $(TILE)/floorplan.def
+	@mkdir -p $(CHECKS)
+	awk '/^DIEAREA/ { $$8 = int($$8 * 0.9) } { print }' $< > $(CHECKS)/short_die.def
+	$(call expect_fail,$(call check_tcl,scripts/check_outline.tcl,$(CHECKS)/short_die.def,$(CHECKS)/outline_bad.log),$(CHECKS)/outline_bad.out)
+
+check-floorplan-tile-bad: $(TILE)/placed.def
+	@mkdir -p $(CHECKS)
+	awk '/^ *- west_in_data\[0\] / { moved = 1 } moved && /(FIXED|PLACED)/ { sub(/\( [0-9]+ /, "( 20000 "); moved = 0 } { print }' $< > $(CHECKS)/moved_pin.def
+	$(call expect_fail,$(call check_tcl,scripts/check_floorplan.tcl,$(CHECKS)/moved_pin.def,$(CHECKS)/floorplan_bad.log,$(TILE_FLOORPLAN_SETTINGS)),$(CHECKS)/floorplan_bad.out)
+
+check-placed-tile-bad: $(TILE)/gpl.def
+	@mkdir -p $(CHECKS)
+	(cat $(TILE_SDC); echo 'set_false_path -from [get_ports no_such_port]') > $(CHECKS)/unmatched.sdc
+	grep -v 'test_out$$' $(TILE_SDC) > $(CHECKS)/open_end.sdc
+	sed 's/ ( \* VDD )//' $< > $(CHECKS)/open_supply.def
+	$(call expect_fail,CHECK_SDC=$(CHECKS)/unmatched.sdc $(call check_tcl,scripts/check_placed.tcl,$<,$(CHECKS)/placed_bad_sdc.log),$(CHECKS)/placed_bad_sdc.out)
+	$(call expect_fail,CHECK_SDC=$(CHECKS)/open_end.sdc $(call check_tcl,scripts/check_placed.tcl,$<,$(CHECKS)/placed_bad_end.log),$(CHECKS)/placed_bad_end.out)
+	$(call expect_fail,CHECK_SDC=$(TILE_SDC) $(call check_tcl,scripts/check_placed.tcl,$(CHECKS)/open_supply.def,$(CHECKS)/placed_bad_supply.log),$(CHECKS)/placed_bad_supply.out)
 
 # ----------------------------------------------------------------------------
 # Later stages
