@@ -44,9 +44,11 @@ module minv
   // Resets
   // ---------------------------------------------------------------------------
 
+  logic       core_port_rst_n;
   logic       core_rst_n;
   logic [7:0] tile_rst_n;
   logic       core_cross_rst_n;
+  logic       reg_port_rst_n;
   logic       reg_unit_rst_n;
   logic       reg_cross_rst_n;
 
@@ -55,9 +57,11 @@ module minv
     .reg_clk          (reg_clk),
     .rst_n            (rst_n),
     .reg_rst_n        (reg_rst_n),
+    .core_port_rst_n  (core_port_rst_n),
     .core_unit_rst_n  (core_rst_n),
     .tile_rst_n       (tile_rst_n),
     .core_cross_rst_n (core_cross_rst_n),
+    .reg_port_rst_n   (reg_port_rst_n),
     .reg_unit_rst_n   (reg_unit_rst_n),
     .reg_cross_rst_n  (reg_cross_rst_n)
   );
@@ -124,9 +128,9 @@ module minv
     .reg_drop_increment  (drop_increment)
   );
 
-  // No transfer while the logic behind a port is in reset, from the first
-  // moment the pin is asserted
-  assign reg_ack = register_ack & reg_rst_n;
+  // The synchronized pin closes each port two cycles before the logic behind
+  // it enters reset, and the raw pin reaches nothing but its synchronizer.
+  assign reg_ack = register_ack & reg_port_rst_n;
 
   // ---------------------------------------------------------------------------
   // Feeder, launcher and input banks
@@ -170,7 +174,7 @@ module minv
     .bank_read_data  (input_read_data)
   );
 
-  assign gram_tready = feeder_ready & rst_n;
+  assign gram_tready = feeder_ready & core_port_rst_n;
 
   minv_launcher u_launcher (
     .clk            (clk),
@@ -295,6 +299,6 @@ module minv
     .inv_tready     (inv_tready)
   );
 
-  assign inv_tvalid = out_valid & rst_n;
+  assign inv_tvalid = out_valid & core_port_rst_n;
 
 endmodule

@@ -7,9 +7,11 @@ module minv_reset (
   input  logic       reg_clk,
   input  logic       rst_n,
   input  logic       reg_rst_n,
+  output logic       core_port_rst_n,
   output logic       core_unit_rst_n,
   output logic [7:0] tile_rst_n,
   output logic       core_cross_rst_n,
+  output logic       reg_port_rst_n,
   output logic       reg_unit_rst_n,
   output logic       reg_cross_rst_n
 );
@@ -45,6 +47,10 @@ module minv_reset (
     .data_in  (reg_sync_n),
     .data_out (reg_seen_n)
   );
+
+  // Port gates close before the units enter reset
+  assign core_port_rst_n = core_sync_n;
+  assign reg_port_rst_n  = reg_sync_n;
 
   // Core tree
   always_ff @(posedge clk) begin
