@@ -202,3 +202,30 @@ route-tile route-top gds signoff:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/minv_tile* $(BUILD)/minv $(BUILD)/minv_lanes* $(BUILD)/rtl_lanes*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-unit-tile ci-unit-top ci-bench ci-early-tile ci-early-top
+CI_STEPS := ci-unit-tile ci-unit-top ci-bench gpl-tile checks checks-bad ci-early-tile ci-early-top
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+ci-unit-tile:
+	$(MAKE) -C tests/unit
+
+ci-unit-top:
+	$(MAKE) -f tests/unit/top.mk unit smoke
+
+ci-bench:
+	signoff run signoff/minv.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench
+
+ci-early-tile: $(TILE)/gpl.def
+	signoff run signoff/minv_tile.toml -j 8 --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile
+
+ci-early-top: $(TOP)/synth/minv.v
+	signoff run signoff/minv.toml -j 8 --early $(TOP)/synth/minv.v --out $(SIGNOFF_OUT)/ci_early_top
