@@ -94,8 +94,9 @@ scan_out            4     out   clk      south  scan chain outputs
 The data ports carry chain values in the format of Lethem-MINV
 Specification, section 2.3, in the stream orders of its section 4.2. The
 east pins are in the same order as the west pins. Tile 0 takes its matrix
-from ``feed_*`` and ignores ``west_in_*``. Tile 7 ignores ``east_in_*`` and
-drives ``east_out_valid`` low.
+from ``feed_*`` and ignores ``west_in_*``, and its west output is left open
+at the top. Tile 7 ignores ``east_in_*`` and never raises
+``east_out_valid``.
 
 3. Gram Input Stream
 ====================
@@ -184,7 +185,7 @@ listed. Every access is acknowledged, whatever its address.
 ======== ============ ====== =============== ========================================
 Address  Name         Access Reset           Contents
 ======== ============ ====== =============== ========================================
-0x00     ID           RO     0x4D49_0002     identification, bits 15:0 give LANES
+0x00     ID           RO     0x4D49_0001     identification, bits 15:0 give LANES
 0x04     CONTROL      RW     0x0000_0001     bit 0 ENABLE
 0x08     CLEAR        WO     0x0000_0000     bit 0 clears PIVOT_COUNT,
                                              bit 1 clears DROP_COUNT, reads 0
@@ -270,20 +271,22 @@ Start of packet in the middle of a packet       the packet in reception is dropp
 ``gram_tlast`` before beat 9                    the packet is dropped at that beat
 Beat 9 without ``gram_tlast``                   the packet is dropped at beat 9
 Single beat with start and ``gram_tlast``       the beat is dropped as a packet
-Beat without start of packet outside a packet   the beat is discarded and not counted
+Beat without start of packet after a tone       the packet that it begins is dropped at that
+                                                beat
 =============================================== ==============================================
 
-After a drop the feeder discards beats until one with ``gram_tuser[5]`` = 1,
-and those beats are not counted again. A start of packet with
-``gram_tlast`` that arrives in the middle of a packet drops both and counts
-two.
+After a drop, and after a core reset, the feeder discards beats until one
+with ``gram_tuser[5]`` = 1, and the discarded beats are not counted. A start
+of packet with ``gram_tlast`` that arrives in the middle of a packet drops
+both and counts two.
 
 7.5 Core reset
 --------------
 
-``gram_tready`` and ``inv_tvalid`` fall as soon as ``rst_n`` is low and stay
-low while the core domain is in reset. The outcomes for transfers that a
-core reset meets are listed below.
+``gram_tready`` and ``inv_tvalid`` fall when the synchronized reset falls,
+two or three ``clk`` cycles after ``rst_n``, and stay low while the core
+domain is in reset. Transfers made before then are lost with the rest of the
+state. The outcomes for transfers that a core reset meets are listed below.
 
 =============================================== ==============================================
 Transfer                                        Outcome
@@ -297,8 +300,9 @@ Events on their way to the counters             lost
 Register access                                 completed as usual
 =============================================== ==============================================
 
-After the reset ``gram_tready`` stays low until the image has arrived. The
-feeder then discards beats until one with ``gram_tuser[5]`` = 1, so the rest
+After the reset ``gram_tready`` stays low until the image has arrived, which
+takes at most 7 ``reg_clk`` cycles after ``rst_n`` rises. The feeder then
+discards beats until one with ``gram_tuser[5]`` = 1, so the rest
 of a cut packet is never taken as a tone and a packet that starts right
 after the reset is kept. The first output packet after the reset starts with
 ``inv_tuser[10]`` = 1, and a receiver drops a packet that a new start of
@@ -307,9 +311,11 @@ packet interrupts.
 7.6 Register reset
 ------------------
 
-``reg_ack`` falls as soon as ``reg_rst_n`` is low and stays low while the
-register domain is in reset. The outcomes for transfers that a register
-reset meets are listed below.
+``reg_ack`` is held low from when the synchronized reset falls, two or three
+``reg_clk`` cycles after ``reg_rst_n``, while the register domain is in
+reset. A write acknowledged before then is undone by the reset like every
+other. The outcomes for transfers that a register reset meets are listed
+below.
 
 =============================================== ==============================================
 Transfer                                        Outcome
@@ -325,5 +331,7 @@ Input and output streams                        continue, and ``gram_tready`` is
                                                 packets until the new image arrives
 =============================================== ==============================================
 
-The core takes the image of reset values between packets, so tones accepted
-after it use ENABLE = 1 and no regularization.
+A request that is raised in the first cycle after ``reg_rst_n`` rises is
+acknowledged within 6 ``reg_clk`` cycles of the rise. The core takes the
+image of reset values between packets, so tones accepted after it use
+ENABLE = 1 and no regularization.

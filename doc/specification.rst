@@ -13,12 +13,15 @@ A\ :sup:`-1` = U\ :sup:`-1` U\ :sup:`-H` by a forward substitution and a back
 substitution against the identity. Only the upper triangle (36 complex
 entries) enters and leaves the block.
 
-The engine runs at 983.04 MHz (1.017 ns) in ASAP7. With two lanes in each tile
-it accepts one matrix every 64 cycles, which is 15.36 million matrices per
-second. Two 100 MHz carriers at 30 kHz spacing need 2 x 3,276 tones x 2,000
-slots per second, or 13.104 million matrices per second, so one instance runs
-at 85.3% of its rate. With one lane the interval is 128 cycles and the chip
-needs four instances in place of two.
+The engine runs at 983.04 MHz (1.017 ns) in ASAP7. Each tile has one
+multiply-accumulate lane (``LANES`` = 1 in ``minv_pkg``), the count that the
+first synthesis found nearest the planned tile size (section 12). The engine
+then accepts one matrix every 128 cycles, 7.68 million matrices per second.
+One 100 MHz carrier at 30 kHz spacing needs 3,276 tones x 2,000 slots per
+second, or 6.552 million matrices per second, so an instance serves one
+carrier at 85.3% of its rate, and the chip needs four instances for its four
+carriers. The RTL also builds with two lanes, which halves the interval to 64
+cycles.
 
 The block is a two-level hard macro. The top (``minv``) contains the feeder,
 the launcher, the collector, the streamer, the register block, eight SRAMs
@@ -33,9 +36,9 @@ A tone passes through the block in the following steps.
    term of each user to its diagonal entry, shifts the whole tone by a common
    amount found from the largest diagonal, and writes it to a slot of the
    input ring (four 256 x 64 banks, 56 tone slots).
-2. The launcher starts at most one tone in each frame of 64 cycles. It reads
+2. The launcher starts at most one tone in each frame of 128 cycles. It reads
    the tone from the input ring and sends its 36 entries to tile 0 on
-   ``feed_*``, one per cycle, as normalized chain values.
+   ``feed_*`` as normalized chain values.
 3. Tile k takes diagonal entry k, forms its reciprocal square root, scales
    row k of U, updates the trailing matrix and passes it east. It also starts
    forward vector k and updates the forward vectors that arrive from the west.
@@ -145,7 +148,7 @@ value. Flags are passed through unchanged except where stated.
 2. sh = max(width(R), width(I)) - 24.
 3. If sh > 0, each part becomes rnd(part, sh), limited to
    -2\ :sup:`23` to 2\ :sup:`23` - 1. The limit acts only when rounding
-   carries a part of 2\ :sup:`23` - 1/2 or more up to 2\ :sup:`23`.
+   carries a positive part up to 2\ :sup:`23`.
    If sh <= 0, each part is shifted left by -sh bits, exactly.
 4. The exponent becomes e + sh. Above 2047 it is set to 2047, the mantissas
    are kept and the saturation flag is set. Below -2048 the value is flushed
@@ -225,7 +228,7 @@ is L 2\ :sup:`X`.
 
 T cannot exceed 33. The largest case is X = 31 and E = 17, where
 D\ :sub:`k` needs 32 bits, s = 16 and T = 33. The clamp in step 4 acts only
-when rounding carries D\ :sub:`k` up to 2\ :sup:`15`.
+when rounding carries a positive D\ :sub:`k` up to 2\ :sup:`15`.
 
 3.6 Launcher
 ------------
@@ -251,8 +254,8 @@ The collector rounds the 36 results x\ :sub:`kj` (k <= j) of a tone to
    saturation flag is the OR of their saturation flags, and is also set when
    Eo > 127.
 
-A result at exponent eo - 8 keeps its eight most significant fraction bits,
-so the largest result of a tone fills its 16-bit part.
+The result with the largest exponent is rounded by eight bits, so it fills
+its 16-bit part, and smaller results lose more bits.
 
 3.8 Saturation and clamping
 ---------------------------
@@ -356,23 +359,67 @@ Tile   Row      Trailing Forward  Forward  Back     Total  East   West   Result
 7      0        0        7        0        8        15     0      8      2
 ====== ======== ======== ======== ======== ======== ====== ====== ====== ======
 
-Tile 0 is the busiest. With two lanes it needs 53 of the 64 cycles of a
-frame, and with one lane 106 of 128. The widest chain streams are 35 beats
+Tile 0 is the busiest. With one lane it needs 106 of the 128 cycles of a
+frame, and with two lanes 53 of 64. The widest chain streams are 35 beats
 east out of tile 0 and 56 beats west out of tile 1 in each frame.
 
-4.4 Frame schedule
-------------------
+4.4 Schedule
+------------
 
-The schedule of a tile is fixed by its frame counter and does not depend on
-the data. The concrete schedule, the latencies and the diagonal path length
-are to be measured from the tile RTL.
+Each tile runs two sequencers, which issue their operations in the fixed
+stream orders as soon as the operands are there. The east sequencer takes
+the forward stream into an entry queue, passes the diagonal straight to the
+reciprocal-square-root unit, and then issues the row scaling, the trailing
+update, the forward scaling and the forward update. The west sequencer
+issues one back-substitution update for each entry that arrives from the
+east and the eight final scalings after the last one. It passes the arriving
+entries on west through a delay line as long as the lane, so that its own
+row follows them. With one lane, east operations issue in even cycles and
+west operations in odd ones. Both the lane and the reciprocal square root
+take 6 cycles.
+
+The launcher spaces the tones one frame apart, and every tile needs fewer
+operations than a frame has cycles, so the queues never overflow and every
+tone runs on the same timing. Assertions in the RTL check the queues. The
+timing of one tone is listed below in cycles after the frame in which it was
+launched. It was measured in simulation of the whole top with one lane and a
+tone launched in every frame.
+
+====== ========== ====== ========== ========== ========== ========== ========
+Tile   Forward    Root   East out   Back in    West out   Results    Column
+       in                                                            held
+====== ========== ====== ========== ========== ========== ========== ========
+0      12-82      18     40-108     294-404    unused     414-429    318
+1      41-109     47     68-140     286-380    293-403    392-405    262
+2      69-141     75     94-164     278-356    285-379    370-381    214
+3      95-165     101    118-184    270-332    277-355    348-357    170
+4      119-185    125    142-200    262-308    269-331    326-333    130
+5      143-201    149    166-214    254-284    261-307    304-309    92
+6      167-215    173    190-226    246-260    253-283    282-285    56
+7      191-227    197    none       none       245-259    260-261    16
+====== ========== ====== ========== ========== ========== ========== ========
+
+The collector has the whole tone in cycle 456. The first output beat leaves
+in cycle 463 and the last in cycle 483 when ``inv_tready`` is high. Tile 0's
+last result comes 169 cycles after tile 7's first, more than a frame, so the
+collector stages two tones. With two lanes the same tone leaves 358 cycles
+after its launch.
+
+The diagonal path runs from the registered diagonal input to the first
+scaled element of row k leaving the lane. It takes 13 cycles, the root's 6,
+one to issue and the lane's 6, and 14 when the diagonal arrives in an odd
+cycle and waits one for its slot. Both stay within the limit of 14 cycles.
 
 4.5 Column store
 ----------------
 
 The column store keeps row k of U, r and the forward results y\ :sub:`kj`
-for every matrix that is between its factorization and its back
-substitution in the tile. Its depth is to be measured from the tile RTL.
+of every matrix between its factorization and its back substitution in the
+tile. Tile 0 holds a column longest, 318 cycles with one lane and 247 with
+two, so it holds ceil(318 / 128) = 3 columns at once with one lane and
+ceil(247 / 64) = 4 with two. The store has that depth in every tile. The
+entry queue of the east sequencer holds 6 entries (9 with two lanes), and
+the result queue of the west sequencer 2 (5 with two lanes).
 
 5. Top
 ======
@@ -408,13 +455,13 @@ n mod 4 at position n / 4 (0 to 8), and slot s occupies half-words 9s to
 half-word of an even slot and the first of the next odd slot share one word,
 and the SRAM has no write mask, so that word is written by read, merge and
 write. The feeder has priority on the banks, and the launcher reads each
-position early enough to wait out the feeder. The banks are busy about 10
-cycles in 64.
+position early enough to wait out the feeder. A tone takes 14 or 15 accesses
+of each bank, five or six by the feeder and nine by the launcher.
 
 5.3 Launcher
 ------------
 
-The launcher counts the frame of 64 cycles. In cycle 0 of a frame it starts
+The launcher counts the frame of 128 cycles. In cycle 0 of a frame it starts
 the oldest tone of the input ring if one is waiting and the output credit is
 not zero. The credit starts at 56, falls by one at each start and rises by
 one when the last beat of a tone leaves on ``inv_*``. It therefore counts
@@ -422,11 +469,10 @@ the free output slots after the tones in the chain, the collector and the
 output ring, and a full output ring is never overrun while the chain runs
 without stalls.
 
-A started tone is read one position every four cycles with two lanes, and
-every eight with one. Its 36 entries go to
-tile 0 on ``feed_*`` as chain values (section 3.6), one a cycle with two
-lanes and one every second cycle with one lane, beginning 11 cycles after
-the start of the frame.
+A started tone is read one position every eight cycles. Its 36 entries go
+to tile 0 on ``feed_*`` as chain values (section 3.6), one every second
+cycle from cycle 11 to cycle 81 of the frame. With two lanes the positions
+are read every four cycles and the entries sent in consecutive cycles.
 
 5.4 Collector
 -------------
@@ -440,9 +486,8 @@ the output ring in the layout of the input ring, with the same read, merge
 and write of the shared word. A tone whose pivot flag is set raises one
 pivot event when it is written.
 
-Tile 0's last result of a tone arrives about 75 cycles after tile 7's first,
-so the results of two tones overlap. This is why the collector has two tone
-buffers.
+The results of two tones overlap at the collector (section 4.4), which is why
+it has two tone buffers.
 
 5.5 Streamer
 ------------
@@ -540,12 +585,13 @@ Each domain's synchronized reset is also synchronized by two stages into the
 other domain. The crossing logic on each side is therefore held in reset
 while either domain is in reset.
 
-No port accepts a transfer while the logic behind it is in reset. The pins
-gate the ports directly, so ``gram_tready`` and ``inv_tvalid`` are low from
-the moment ``rst_n`` falls, and ``reg_ack`` from the moment ``reg_rst_n``
-falls. The internal reset takes over from the gate a few cycles later, and
-the minimum lengths of section 7.4 make sure that it does so before the pin
-rises.
+No port accepts a transfer while the logic behind it is in reset. The output
+of each pin's synchronizer gates the ports of its domain, ``gram_tready`` and
+``inv_tvalid`` in the core domain and ``reg_ack`` in the register domain. The
+gate closes two cycles before the reset of the logic behind the port is
+asserted (one cycle in the register domain), and it opens while that logic
+is still in reset with its port signals low. The raw
+pins reach nothing but their synchronizers.
 
 7.2 Core reset alone
 --------------------
@@ -571,22 +617,26 @@ each kind of transfer is given in Lethem-MINV Interface, section 7.6.
 7.4 Minimum reset length
 ------------------------
 
-A reset pin must stay low until the internal reset has reached every
-register behind the gated ports, and long enough for the other domain to see
-it. One more cycle is counted because the first stage of a synchronizer can
-miss an edge that arrives inside its setup and hold window.
+A reset must be seen for enough cycles by its synchronizer. Let N be the
+number of consecutive edges at which the first stage samples the pin low. A
+pin that is low for n cycles gives N >= n - 1, because the first stage can
+miss an edge that falls inside its setup and hold window.
 
-For ``rst_n``, the feeder and the streamer are reset at the fourth edge after
-the first sample of the pin (section 7.1), and the pin must still be low
-then. The synchronized core reset must also cover a full ``reg_clk`` period
-and its window, or the register side of the crossings could miss it and never
-send the image again. That takes 5 cycles of ``clk`` (5.09 ns against
-4.07 ns). Both conditions hold when the pin is low for 6 cycles.
+For ``rst_n``, the port gate must stay closed until the feeder and the
+streamer have taken their reset, at the third edge after the gate closes,
+which needs N >= 3. The
+register side of the crossings must also see the core reset, or it would
+never send the image again and ``gram_tready`` would stay low. The
+synchronized core reset is low for N cycles of ``clk``, and it covers a full
+``reg_clk`` period and the window when N >= 5 (5.09 ns against 4.07 ns).
+The pin must therefore be low for 6 cycles.
 
-For ``reg_rst_n``, the register block is reset at the third edge after the
-first sample of the pin. With the missed edge the pin must be low for 5
-cycles of ``reg_clk``. The core sees the register reset for at least four
-``reg_clk`` cycles, far longer than it needs.
+For ``reg_rst_n``, the port gate must stay closed until the register block
+has taken its reset, at the second edge after the gate closes, so that an
+access made just before the reset is never acknowledged and then undone.
+That needs N >= 2. The core sees
+the register reset for at least two ``reg_clk`` cycles, far longer than it
+needs, so the pin must be low for 3 cycles.
 
 Pipelines need no more, because every valid bit is reset synchronously and
 holds its reset value for as long as its reset is asserted. The minimum
@@ -596,7 +646,7 @@ lengths are listed below.
 Reset      Minimum low time         In ns
 ========== ======================== ============
 rst_n      6 ``clk`` cycles         6.1
-reg_rst_n  5 ``reg_clk`` cycles     20.3
+reg_rst_n  3 ``reg_clk`` cycles     12.2
 ========== ======================== ============
 
 The testbench applies exactly these lengths.
@@ -642,23 +692,25 @@ crossing.
 --------
 
 The tile is a logic-only rectangle, 1.5 times as tall as wide, at 56%
-utilization. The planned size follows from the cell estimate as listed below.
-The floorplan script repeats the same steps with the area of the synthesized
-netlist, counting each flip-flop at the size of its scan twin.
+utilization, with a margin of four rows (1.08 um) on each side. The floorplan
+script takes the cell area of the synthesized netlist, counting each
+flip-flop at the size of its scan twin, and derives the outline as listed
+below. The plan's estimate is given beside the first synthesis.
 
-=================================== ============================== ===============
-Step                                Rule                           Planned value
-=================================== ============================== ===============
-Cell area                           27,000 cells at 0.12 um2,      3,300 um2
-                                    2,800 of them scan flip-flops
-                                    at 0.36 um2
-Core area                           cell area / 0.56               5,890 um2
-Margin                              four rows on each side         1.08 um
-Die width w                         (w - 2.16)(1.5 w - 2.16) =     64.5 um
-                                    core area
-Core                                snapped to sites and rows      62.3 x 94.5 um
-Die                                 core plus margins              64.5 x 96.7 um
-=================================== ============================== ===============
+=========== ================================= ============== ===============
+Step        Rule                              Plan           First synthesis
+=========== ================================= ============== ===============
+Cells       count                             27,000         24,687
+Flip-flops  count                             2,800          4,937
+Cell area   flip-flops at 0.36 um2            3,300 um2      3,910 um2
+Core area   cell area / 0.56                  5,890 um2      6,982 um2
+Die width   (w - 2.16)(1.5 w - 2.16) = core   64.5 um        70.0 um
+Core        snapped to sites and rows         62.3 x 94.5 um 67.9 x 102.9 um
+Die         core plus margins                 64.5 x 96.7 um 70.0 x 105.0 um
+=========== ================================= ============== ===============
+
+The tile has more flip-flops than planned because the column store keeps
+three columns of 496 bits and the lane pipeline is six stages deep.
 
 9.2 Top
 -------
@@ -672,27 +724,26 @@ SRAM sits above each tile, turned so that its pins face south, with a halo of
 and streamer above tiles 4 to 7, and the register block at the west end of
 the band.
 
-The planned outline is derived below from the planned tile. The band holds
-the top's 14,000 cells, about 2,500 um\ :sup:`2` with 4,600 staging
-flip-flops, at 56% in 10 um over the length of the row, with the space
-beside the SRAMs left for hold padding and repeaters.
+The outline follows from the tile as listed below. The band holds the top's
+14,000 cells, about 2,500 um\ :sup:`2` with 4,600 staging flip-flops, at
+56% in 10 um over the length of the row, and the space beside the SRAMs is
+left for hold padding and repeaters.
 
 ========================== ===================================== ==========
 Item                       Rule                                  Size
 ========================== ===================================== ==========
-Tile row                   8 x 64.5 + 7 x 10 um                  585.8 um
-Width                      row plus a margin of 5 um each side   595.8 um
+Tile row                   8 x 70.0 + 7 x 10 um                  630.3 um
+Width                      row plus a margin of 5 um each side   640.3 um
 South margin               test pins                             5.0 um
-Tile row height            die height of the tile                96.7 um
+Tile row height            die height of the tile                105.0 um
 Band                       top logic                             10.0 um
 SRAM row                   turned SRAM 16.72 um, halo 2 um       20.7 um
                            above and below
 North margin               Gram input pins                       5.0 um
-Height                     sum of the above                      137.4 um
+Height                     sum of the above                      145.7 um
 ========================== ===================================== ==========
 
-The outline is to be measured again once the first top floorplan stands,
-because it follows the synthesized tile.
+The top's size is to be measured again once its first floorplan stands.
 
 9.3 Pins
 --------
@@ -717,16 +768,16 @@ west edge, and the test pins on the south edge under their tiles.
 ----------------------------------
 
 Tiles use M1 to M6, route signals on M2 to M6 and take their power pins on
-M6. The top routes on
-M1 to M7, and M8 and M9 carry power only.
+M6. The top routes on M1 to M7, and M8 and M9 carry power only.
 
-M6 runs horizontally at a pitch of 64 nm, so the planned tile has about 1,510
-M6 tracks. The north third of the tile (32.2 um, about 500 tracks) is kept
-free of tile wiring and power by a routing blockage in the tile abstract. It
-lies along the edge next to the top's band. The top runs its buses to the far
-tiles there, mainly the result lines of tiles 0 to 3 to the collector (at most
-4 x 34 wires), with repeaters and pipeline registers in the channels. The tile
-keeps the south two thirds for its chain buses and power straps.
+M6 runs horizontally at a pitch of 64 nm, so the tile of the first floorplan
+has 1,641 M6 tracks. The north third of the tile, from y = 70.06 um to the
+edge (35.0 um, 546 tracks), is kept free of tile wiring and power by a
+routing blockage in the tile abstract. It lies along the edge next to the
+top's band. The top runs its buses to the far tiles there, mainly the result
+lines of tiles 0 to 3 to the collector (at most 4 x 34 wires), with repeaters
+and pipeline registers in the channels. The tile keeps the south two thirds
+for its chain buses and power straps.
 
 9.5 Bit-slice placement
 -----------------------
@@ -767,31 +818,60 @@ SRAM with 3 mW.
 
 The block has full scan with four chains in each tile and four in the top, 36
 in all. Chain c of tile k runs from ``scan_in[4k+c]`` to ``scan_out[4k+c]``,
-and the top's chains use indices 32 to 35. A chain that joins the two clock
-domains has a lockup latch where it crosses. Clock gates are ICG cells behind
-the wrapper ``minv_clock_gate``, with their test enable on ``test_mode``, so
-every gated register shifts in ``shift`` mode.
+and the top's chains use indices 32 to 35. Every flip-flop is replaced by its
+scan twin after the floorplan, with its scan enable on ``scan_en``, and the
+chains are stitched by location after a first global placement. The
+``clk`` registers of each level are shared out among its chains in strips
+by x, and each chain snakes through its strip in columns. The stages of a
+synchronizer stay together and in order, so no chain ends on a first stage.
+
+The ``reg_clk`` registers go at the end of the top's chain 35, behind a
+lockup latch where the chain passes from ``clk`` to ``reg_clk``. The latch
+gives the crossing half a shift period, so ``scan_out[35]`` is launched by
+``reg_clk``. In ``shift`` mode both clocks run at 100 MHz.
+
+Clock gates are ICG cells behind the wrapper ``minv_clock_gate``. Their test
+enable is on ``test_mode``, so every gated register shifts in ``shift`` mode.
+The RTL drives ``scan_out`` low until the chains are stitched.
 
 12. Cell and Area Budgets
 =========================
 
-The planned cell counts of each unit are listed below, with the first
-synthesis figures beside them.
+The planned cell counts are listed below with the first synthesis figures,
+taken at the slow corner before scan insertion and layout.
 
-=================================== ========== ====================
-Unit                                Planned    First synthesis
-=================================== ========== ====================
-Tile (each of eight)                27,000     to be measured
-Top logic (without tiles and SRAMs) 14,000     to be measured
-=================================== ========== ====================
+=================================== ========== ============ ============
+Unit                                Planned    One lane     Two lanes
+=================================== ========== ============ ============
+Tile (each of eight)                27,000     24,687       35,475
+Top logic (without tiles and SRAMs) 14,000     to be        to be
+                                               measured     measured
+=================================== ========== ============ ============
 
-The top's staging registers (about 4,600) and its hold padding make 14,000
-tight. Delay cells are allowed for hold.
+One lane comes nearest the planned tile (8.6% under, where two lanes are 31%
+over), so ``LANES`` is 1 and the interval is 128 cycles. The first synthesis
+shares the tile out among its units as listed below.
+
+================================ ========== ==========
+Unit of the tile                 One lane   Two lanes
+================================ ========== ==========
+Lanes                            11,249     20,524
+Column store                     3,482      4,875
+Reciprocal square root           3,101      3,034
+West sequencer                   2,877      2,801
+East sequencer                   2,533      2,848
+Tile top                         1,438      1,385
+================================ ========== ==========
+
+The tile's cells take 3,550 um\ :sup:`2` as synthesized and 3,910
+um\ :sup:`2` with the scan flip-flops. The top's staging registers (about
+4,600) and its hold padding make 14,000 cells tight, and delay cells are
+allowed for hold.
 
 13. Throughput
 ==============
 
-The frame is 128 / LANES cycles, 64 at two lanes. The workload run of the
+The frame is 128 / LANES cycles, 128 with one lane. The workload run of the
 top testbench offers matrices at the full input rate with ``inv_tready`` held
 high and prints two figures:
 
@@ -803,5 +883,5 @@ high and prints two figures:
    the value of LANES.
 
 The product interval_cycles x lanes must be 128 or less. A second run offers
-exactly one matrix every 64 cycles for more than 56 matrices and fails if
+exactly one matrix every frame for more than 56 matrices and fails if
 ``gram_tready`` ever holds a beat back.
