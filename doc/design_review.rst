@@ -27,14 +27,16 @@ from the review of the plan, S1 to S4 from the second review.
      - high
      - The shared word is written by read, merge and write. Both rings keep
        56 slots.
-     - open: no run yet fills both rings and releases one tone at a time
+     - ``+test=backpressure``, which fills both rings, holds 112 tones
+       and releases them one at a time
    * - R2
      - The kit's SRAM model ORs each write into the old word and drives X
        while ``ce_in`` is low, so tone 56 reads back as tone 0 OR tone 56.
      - high
      - Every simulation uses the project's own model with a plain
        overwrite. The wrapper registers read data with a hold enable.
-     - open: the workload run past 56 tones, on RTL and netlists
+     - ``+test=workload`` (220 tones) on the RTL. Open on the netlists
+       until the first full sign-off run
    * - R3
      - A term is written and the core alone is reset. The core's copy
        returns to its reset value while the register keeps the written one.
@@ -42,7 +44,8 @@ from the review of the plan, S1 to S4 from the second review.
      - The register block sends its whole image after either reset.
        ``gram_tready`` stays low after a core reset until the image has
        arrived. The core takes an image only between tones.
-     - open: reset runs that write terms and check later tones
+     - ``+test=core_resets``, ``+test=register_resets`` and
+       ``+test=transfer_resets``
    * - R4
      - Four beats of a tone are accepted, the core alone is reset, and the
        sender still holds beat 5. Every later tone is four beats off.
@@ -50,8 +53,8 @@ from the review of the plan, S1 to S4 from the second review.
      - A packet that breaks the framing rules is dropped and counted. After
        a core reset the feeder discards beats until the next start of packet
        (see S1).
-     - open: a core reset in each beat of a packet, and a malformed-packet
-       run
+     - ``+test=core_resets`` (a reset after each beat of a packet) and
+       ``+test=malformed``
    * - R5
      - A = B\ :sup:`H` B with B = I - 181 N has 16-bit entries and an inverse
        near 2\ :sup:`105` of its scale. Seven exponent bits cannot hold it.
@@ -59,8 +62,8 @@ from the review of the plan, S1 to S4 from the second review.
      - The chain exponent has 12 bits and the element index is implied.
        ``inv_tuser`` has an 8-bit exponent, a pivot flag and a saturation
        flag, and the model saturates with the flag.
-     - open: directed cases of that matrix, of the identity at both ends of
-       E, and of a clamped pivot
+     - ``+test=pivots``, with that matrix at E = 0, 13 and 31, diagonal
+       cases at both ends of E, and clamped pivots
    * - R6
      - With one free output slot and the chain empty, a credit that counts
        only launched tones lets the launcher send tones into a full output
@@ -68,45 +71,47 @@ from the review of the plan, S1 to S4 from the second review.
      - high
      - The launcher starts a tone only when the output ring has a slot after
        the tones in the chain and the collector are counted.
-     - open: long and random ``inv_tready`` stalls
+     - ``+test=backpressure``, with random and long ``inv_tready`` stalls
    * - R7
      - Tile 0's last result of tone n comes at least 74 cycles after tile
        7's first, and tile 7's result of tone n+1 67 cycles after it, so one
        staging buffer is overwritten.
      - medium
      - The collector stages two tones, counted in the top's estimate.
-     - open: the workload run
+     - ``+test=workload``
    * - R8
      - The mean gap between accepted matrices counts the rings filling, so a
        design with an 80-cycle interval reads 58 cycles over 200 matrices.
      - medium
      - interval_cycles is the mean spacing of ``inv_tlast`` from tone 100 to
-       tone 200. A second run offers one matrix every 64 cycles and fails if
+       tone 200. A second run offers one matrix every frame and fails if
        ``gram_tready`` holds a beat back.
-     - open: the workload run and the fixed-rate run
+     - ``+test=workload`` and ``+test=fixed_rate``
    * - R9
      - 2,800 scan flip-flops take 1,000 um\ :sup:`2`, so 24,000 more cells
        would have to average 0.069 um\ :sup:`2`, below any 2-input gate.
      - medium
      - The tile is planned at 0.12 um\ :sup:`2` a cell, about 63 x 94 um,
-       and the floorplan takes its size from synthesis.
-     - open: the first synthesis and placement of the tile
+       and the floorplan takes its size from synthesis (70.0 x 105.0 um
+       at the first synthesis).
+     - run R01 (first synthesis) and the tile's outline check in CI
    * - R10
      - The top's staging takes about 4,600 flip-flops, with hold padding on
        every scan hop of the register domain and on 592 SRAM inputs.
      - medium
      - Delay cells are allowed for hold, and the first synthesis sets the
        planned size.
-     - open: the first synthesis and routed top
+     - open: the top has no synthesis or routed run yet
    * - R11
      - A chain path is a register, a channel and a register under another
        tile's clock tree. At the fast corner about 20 ps is left for skew
        and variation.
      - medium
      - A hold budget on ``west_in_*`` and ``east_in_*`` pads each tile's
-       inputs once. The top holds the skew between tile clock pins to a
-       stated target, and hold is closed at every corner.
-     - open: flat timing across the hierarchy at the fast corner
+       inputs once, for inputs that change 15 ps ahead of its mean clock
+       arrival. The top holds the mean clock arrivals of neighbouring tiles
+       within 30 ps, and hold is closed at every corner.
+     - open: flat timing across the hierarchy has not run yet
    * - S1
      - After a core reset the feeder discarded beats up to the next
        ``gram_tlast``. A tone that started right after the reset was taken
@@ -114,7 +119,8 @@ from the review of the plan, S1 to S4 from the second review.
      - high
      - ``gram_tuser[5]`` marks the start of every packet. The feeder
        discards beats only until a beat with it set.
-     - open: a core reset between packets, then a tone at once
+     - ``+test=core_resets``, where a packet starts in the first cycle
+       after some of the resets
    * - S2
      - A register-domain reset during a transfer could change the held
        configuration while the core captures it.
@@ -122,18 +128,20 @@ from the review of the plan, S1 to S4 from the second review.
      - The held data registers are not reset and change only while the
        handshake is idle. The crossing logic is held in reset while either
        domain is in reset.
-     - open: resets in each cycle of a transfer between clocks
+     - ``+test=transfer_resets`` (resets in each cycle after a write) and
+       ``+test=joint_resets``
    * - S3
      - The top's IR analysis had no load for the tiles, so its drop was
        understated.
      - medium
      - The top's analysis loads each tile with the power of its own run and
        each SRAM with 3 mW.
-     - open: the top's IR analysis
+     - open: the top has no IR analysis yet
    * - S4
      - An output packet cut by a core reset ends without ``inv_tlast``, so
        the receiver joined it to the next tone.
      - high
      - ``inv_tuser[10]`` marks the start of every output packet, so the
        receiver drops the cut one.
-     - open: a core reset in each beat of an output packet
+     - ``+test=core_resets``, which cuts an output packet in each of
+       three rounds
