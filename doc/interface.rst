@@ -137,7 +137,7 @@ dropped and counted once in DROP_COUNT (section 7).
 The output follows the same transfer rule. Once ``inv_tvalid`` is 1 the
 block holds ``inv_tdata``, ``inv_tuser`` and ``inv_tlast`` stable until the
 beat is transferred. The only exception is a core reset, which takes
-``inv_tvalid`` low at once (section 7).
+``inv_tvalid`` low in mid-packet (section 7.5).
 
 Each tone leaves as nine beats in the layout of the Gram input, with
 ``inv_tlast`` on beat 9. The imaginary parts of diagonal entries are 0. The
@@ -213,11 +213,12 @@ image that the core holds when its first beat is accepted.
 
 A write to CONTROL or to a LAMBDA register does not change a tone that has
 already been accepted. The image that holds the write is sent to the core
-after ``reg_ack``, and the core takes it at the first cycle with no packet
-in reception. Between packets ``gram_tready`` is held low while an image is
-waiting. The first tone to use the new value is the first packet whose first
-beat is accepted after the core takes the image. With no packet in
-reception, the core takes it within 10 ``reg_clk`` cycles of ``reg_ack``.
+after ``reg_ack``. When it arrives, ``gram_tready`` falls at the end of the
+packet in reception, or at once between packets, and the core takes the
+image in the next cycle. The first tone to use the new value is the first
+packet whose first beat is accepted after that. With no packet in
+reception, the core takes the image within 10 ``reg_clk`` cycles of
+``reg_ack``.
 
 Writes reach the core in the order in which they were made, and a tone never
 sees a later write without all earlier ones. Two writes can still reach the
@@ -250,10 +251,10 @@ Counter at 0xFFFF                            further events leave it at 0xFFFF
 7.3 ENABLE cleared in mid-packet
 --------------------------------
 
-A packet in reception when the core takes an image with ENABLE = 0 is
-received to its end and processed as a tone. From then on ``gram_tready`` is
-low between packets until an image with ENABLE = 1 arrives. Tones already
-accepted are processed and sent as usual.
+When an image with ENABLE = 0 arrives during a packet, the packet is received
+to its end and processed as a tone, and ``gram_tready`` falls after its last
+beat. It stays low between packets until an image with ENABLE = 1 arrives.
+Tones already accepted are processed and sent as usual.
 
 7.4 Malformed and cut packets
 -----------------------------
