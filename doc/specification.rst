@@ -495,9 +495,10 @@ it has two tone buffers.
 The streamer sends the oldest tone of the output ring as nine beats on
 ``inv_*``, in the order of arrival. It reads ``inv_tuser[9:0]`` from the
 imaginary half of entry (0,0) and sends every diagonal imaginary part as 0.
-A two-beat queue in front of the output register keeps the stream going at
-one beat a cycle while ``inv_tready`` is high. The slot is freed, and the
-launcher's credit returned, when the last beat is accepted.
+It keeps at most two positions read or waiting in front of its output
+register, so a tone takes about 20 cycles to leave while ``inv_tready`` is
+high (section 4.4). The slot is freed, and the launcher's credit returned,
+when the last beat is accepted.
 
 5.6 Register block
 ------------------
@@ -571,11 +572,13 @@ resets are listed below.
 ============================== ============================================ ========
 Reset                          Path after the pin                           Stages
 ============================== ============================================ ========
+Core port gates                synchronizer                                  2
 Top core logic                 synchronizer, tree root, unit stage           4
 Tiles                          synchronizer, tree root, tile stage, stage    5
                                inside the tile
 Core side of the crossings     synchronizer, then the AND with the           3
                                register reset seen in the core
+Register port gate             synchronizer                                  2
 Register block                 synchronizer, unit stage                      3
 Register side of the crossings synchronizer, then the AND with the core      3
                                reset seen in the register domain
@@ -590,8 +593,8 @@ of each pin's synchronizer gates the ports of its domain, ``gram_tready`` and
 ``inv_tvalid`` in the core domain and ``reg_ack`` in the register domain. The
 gate closes two cycles before the reset of the logic behind the port is
 asserted (one cycle in the register domain), and it opens while that logic
-is still in reset with its port signals low. The raw
-pins reach nothing but their synchronizers.
+is still in reset with its port signals low. The raw pins reach nothing but
+their synchronizers.
 
 7.2 Core reset alone
 --------------------
@@ -624,19 +627,17 @@ miss an edge that falls inside its setup and hold window.
 
 For ``rst_n``, the port gate must stay closed until the feeder and the
 streamer have taken their reset, at the third edge after the gate closes,
-which needs N >= 3. The
-register side of the crossings must also see the core reset, or it would
-never send the image again and ``gram_tready`` would stay low. The
-synchronized core reset is low for N cycles of ``clk``, and it covers a full
-``reg_clk`` period and the window when N >= 5 (5.09 ns against 4.07 ns).
-The pin must therefore be low for 6 cycles.
+which needs N >= 3. The register side of the crossings must also see the
+core reset, or it would never send the image again and ``gram_tready`` would
+stay low. The synchronized core reset is low for N cycles of ``clk``, and it
+covers a full ``reg_clk`` period and the window when N >= 5 (5.09 ns against
+4.07 ns). The pin must therefore be low for 6 cycles.
 
 For ``reg_rst_n``, the port gate must stay closed until the register block
-has taken its reset, at the second edge after the gate closes, so that an
-access made just before the reset is never acknowledged and then undone.
-That needs N >= 2. The core sees
-the register reset for at least two ``reg_clk`` cycles, far longer than it
-needs, so the pin must be low for 3 cycles.
+has taken its reset, at the second edge after the gate closes, so that no
+access made after the gate has closed is acknowledged. That needs N >= 2.
+The core sees the register reset for at least two ``reg_clk`` cycles, far
+longer than it needs, so the pin must be low for 3 cycles.
 
 Pipelines need no more, because every valid bit is reset synchronously and
 holds its reset value for as long as its reset is asserted. The minimum
