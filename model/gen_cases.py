@@ -155,6 +155,13 @@ def pivot_cases(rng):
     cases.append((upper(gram_of([vector])), 2))
 
     cases.append(([(0, 0)] * 36, 0))
+
+    # Zero pivot with negative entries beside it, which saturate negative
+    entries = list(base)
+    entries[0] = (0, 0)
+    for j in range(1, 8):
+        entries[model.entry_index(0, j)] = (-300 * j, 200)
+    cases.append((entries, 0))
     return cases
 
 
@@ -185,12 +192,47 @@ def edge_cases(rng):
     # Diagonals at the 16-bit limit after regularization
     cases.append((diagonal([32767, 32766, 32765, 32764, 32763, 32762,
                             32761, 32760]), 3))
+
+    # With the moderate set, user 4's term at E = 11 brings its diagonal to
+    # 65535, which the common shift rounds up to 2^15
+    entries = diagonal([20000, 9000, 15000, 12000, 28255, 7000, 30000, 11000])
+    for i in range(8):
+        for j in range(i + 1, 8):
+            entries[model.entry_index(i, j)] = (rng.randint(-900, 900),
+                                                rng.randint(-900, 900))
+    cases.append((entries, 11))
     return cases
 
 
 # -----------------------------------------------------------------------------
 # Checks on the cases
 # -----------------------------------------------------------------------------
+
+def feeder_clamps(entries, exponent, lambdas):
+    """A stored diagonal that rounding carried up to 2^15 and clamp16 cut."""
+    stored, tone_exponent = model.feeder(entries, exponent, lambdas)
+    shift = tone_exponent - exponent
+    for k in range(8):
+        mant = lambdas[k] & 0xFFFF
+        lam_exp = (lambdas[k] >> 16) & 0x1F
+        term = model.round_shift(mant, exponent - lam_exp)
+        total = entries[model.entry_index(k, k)][0] + term
+        if model.round_shift(total, shift) == 32768:
+            return True
+    return False
+
+
+def negative_saturation(entries, exponent, lambdas):
+    """A negative result above the output exponent's range."""
+    stored, tone_exponent = model.feeder(entries, exponent, lambdas)
+    results, _ = model.chain(model.launcher(stored, tone_exponent))
+    _, tuser = model.collector(results)
+    out_exp = (tuser & 0xFF) - ((tuser & 0x80) << 1)
+    for (row, col), value in results.items():
+        if value.e > out_exp and (value.re < 0 or (row != col and value.im < 0)):
+            return True
+    return False
+
 
 def check_categories(tones):
     """Each category must hold what its name promises."""
@@ -206,6 +248,11 @@ def check_categories(tones):
     exponents = [(t["tuser"][0] & 0xFF) - ((t["tuser"][0] & 0x80) << 1)
                  for t in tones]
     assert min(exponents) <= -60 and max(exponents) == 127, "exponent range"
+
+    assert any(feeder_clamps(t["entries"], t["exponent"], LAMBDA_SETS[1])
+               for t in tones), "no stored diagonal clamped"
+    assert any(negative_saturation(t["entries"], t["exponent"], LAMBDA_SETS[0])
+               for t in tones), "no negative part saturated"
 
     # The moderate set lifts the zero diagonals above zero
     lifted = [t["tuser"][1] for t in tones if t["category"] == "pivot"][:3]
