@@ -810,9 +810,9 @@ Top        2.0%         14 mV
 Total      3.0%         21 mV
 ========== ============ =====================
 
-The tile's analysis uses the power of the tile in the top's workload run.
-The top's analysis loads each tile with the power of its own run and each
-SRAM with 3 mW.
+The tile's analysis uses the power of tile 0, the busiest tile, in the top's
+workload run. The top's analysis loads each tile with the power of the
+tile's own run and each SRAM with 3 mW.
 
 11. Test
 ========
