@@ -116,6 +116,9 @@ module minv_feeder (
   // ---------------------------------------------------------------------------
 
   logic       in_packet;
+  logic       hunting;
+  logic       stray;
+  logic       hunting_next;
   logic [3:0] count;
   logic [5:0] reserved;
   logic [1:0] full;
@@ -143,6 +146,20 @@ module minv_feeder (
   assign complete     = ninth & gram_tlast;
   assign drop_current = (start_new & in_packet) | (continuing & (count != 4'd8) & gram_tlast) | (ninth & ~gram_tlast);
   assign drop_new     = start_new & gram_tlast;
+
+  // A beat without the start bit outside a packet is dropped and counted once,
+  // and the beats after it are discarded until the next start bit. A reset
+  // starts the same hunt but counts nothing.
+  assign stray        = accept & ~gram_tuser[5] & ~in_packet & ~hunting;
+
+  always_comb begin
+    hunting_next = hunting;
+    if (start_new) begin
+      hunting_next = drop_new;
+    end else if (drop_current | stray) begin
+      hunting_next = 1'b1;
+    end
+  end
 
   always_comb begin
     in_packet_next = in_packet;
@@ -191,6 +208,7 @@ module minv_feeder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet    <= 1'b0;
+      hunting      <= 1'b1;
       count        <= 4'd0;
       reserved     <= 6'd0;
       step_q       <= 4'd0;
@@ -200,6 +218,7 @@ module minv_feeder (
       drop_events  <= 2'd0;
     end else begin
       in_packet    <= in_packet_next;
+      hunting      <= hunting_next;
       if (start_new) begin
         count <= 4'd1;
       end else if (continuing) begin
@@ -210,7 +229,7 @@ module minv_feeder (
       full         <= full_next;
       write_select <= write_select_next;
       gram_ready   <= in_packet_next | new_ok;
-      drop_events  <= {1'b0, drop_current} + {1'b0, drop_new};
+      drop_events  <= {1'b0, drop_current} + {1'b0, drop_new} + {1'b0, stray};
     end
   end
 

@@ -99,6 +99,7 @@ module minv_input_tb;
   logic [127:0] cases [TONES * RECORD];
   int           errors;
   int           expected_drops;
+  int           tones_started;
   int           seen_drops;
   int           fed_tones;
   int           fed_entries;
@@ -147,9 +148,13 @@ module minv_input_tb;
       end
       expected_drops++;
     end else if (kind == 2) begin
-      // Stray beats outside a packet
+      // Stray beats outside a packet, counted once unless the feeder is still
+      // hunting for its first start bit after reset
       for (int i = 0; i < length; i++) begin
         send_beat({4{$urandom()}}, 6'd0, i == length - 1);
+      end
+      if (tones_started > 0) begin
+        expected_drops++;
       end
     end else begin
       // A packet cut by the next start of packet
@@ -171,6 +176,7 @@ module minv_input_tb;
     rst_n         = 1'b0;
     errors         = 0;
     expected_drops = 0;
+    tones_started  = 0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
@@ -191,6 +197,7 @@ module minv_input_tb;
       if ($urandom_range(0, 9) == 0) begin
         send_junk();
       end
+      tones_started++;
       for (int i = 0; i < 9; i++) begin
         send_beat(cases[t*RECORD + 9 + i], {i == 0, cases[t*RECORD + 8][4:0]}, i == 8);
         if (phase == 2 && $urandom_range(0, 3) == 0) begin
