@@ -19,14 +19,21 @@ module minv_tb;
   localparam int CORE_RESET_CYCLES = 6;
   localparam int REG_RESET_CYCLES  = 5;
 
-  // Reset reaches the port gating after two synchronizer stages, the tree
-  // and one register, and leaves it no sooner
-  localparam int CORE_GATE_EDGES = 6;
-  localparam int REG_GATE_EDGES  = 5;
+  // Ports close two or three cycles after the reset pin falls, and stay
+  // closed while the synchronized reset is low
+  localparam int CORE_GATE_EDGES = 4;
+  localparam int REG_GATE_EDGES  = 4;
   localparam int GATE_TAIL_EDGES = 3;
 
+  // Bounds of Lethem-MINV Interface, section 7, in reg_clk cycles: image
+  // taken after reg_ack, counter updated after its event, gram_tready open
+  // after a core reset, reg_ack after a register reset
+  localparam int IMAGE_CYCLES        = 10;
+  localparam int COUNT_CYCLES        = 16;
+  localparam int CORE_REOPEN_CYCLES  = 7;
+  localparam int REG_REOPEN_CYCLES   = 6;
+
   localparam int REG_TIMEOUT    = 64;
-  localparam int IMAGE_CYCLES   = 64;
   localparam int ENABLE_CYCLES  = 240;
   localparam int DRAIN_CYCLES   = 20000;
   localparam int REPORT_LIMIT   = 24;
@@ -379,6 +386,7 @@ module minv_tb;
   int frame_state;
   int frame_beats;
   int frame_tone;
+  int frame_mask;
   bit frame_mixed;
   int beats_accepted;
   int tones_accepted;
@@ -413,6 +421,7 @@ module minv_tb;
     frame_state = FRAME_PACKET;
     frame_beats = 1;
     frame_tone  = gram_tone;
+    frame_mask  = core_mask;
     frame_mixed = 1'b0;
     if (gram_tlast === 1'b1) begin
       drop_packet();
@@ -425,7 +434,7 @@ module minv_tb;
       fail($sformatf("testbench sent a packet of mixed tones (tone %0d)", frame_tone));
     end
     expected_tone.push_back(frame_tone);
-    expected_mask.push_back(core_mask);
+    expected_mask.push_back(frame_mask);
     expected_number.push_back(tones_accepted);
     expected_cycle.push_back(cycle);
     last_accepted_tone = frame_tone;
@@ -617,7 +626,10 @@ module minv_tb;
         fail($sformatf("unknown gram_tready %b or inv_tvalid %b", gram_tready, inv_tvalid));
       end
 
-      // Input side
+      // Input side, which never stalls a packet once it has started
+      if (frame_state == FRAME_PACKET && core_high_edges > GATE_TAIL_EDGES && gram_tready !== 1'b1) begin
+        fail($sformatf("gram_tready low after beat %0d of a packet", frame_beats));
+      end
       if (gram_tvalid === 1'b1 && gram_tready === 1'b1) begin
         input_beat();
       end
@@ -698,6 +710,7 @@ module minv_tb;
   logic [7:0]  agent_address;
   logic [31:0] agent_data;
   logic [31:0] agent_result;
+  realtime     agent_ack_time;
 
   initial begin
     int waited;
@@ -720,6 +733,7 @@ module minv_tb;
         fail($sformatf("no reg_ack for %s of 0x%02x", agent_write ? "write" : "read", agent_address));
       end
       agent_result = reg_rdata;
+      agent_ack_time = $realtime;
       @(negedge reg_clk);
       reg_req   = 1'b0;
       reg_we    = idle_word();
@@ -757,18 +771,10 @@ module minv_tb;
     end
   endtask
 
-  // Counters arrive through the status crossing, so poll them
-  task automatic reg_poll(input logic [7:0] address, input logic [31:0] expected);
-    logic [31:0] data;
-    int reads;
-    reads = 0;
-    do begin
-      reg_read(address, data);
-      reads++;
-    end while (data !== expected && reads < 40);
-    if (data !== expected) begin
-      fail($sformatf("register 0x%02x read %08x, expected %08x", address, data, expected));
-    end
+  // Counters are read once their events have had time to cross
+  task automatic counter_expect(input logic [7:0] address, input logic [31:0] expected);
+    repeat (COUNT_CYCLES + 1) @(posedge reg_clk);
+    reg_expect(address, expected);
   endtask
 
   task automatic wait_image();
@@ -800,6 +806,9 @@ module minv_tb;
   // Resets
   // --------------------------------------------------------------------------
 
+  realtime core_release_time;
+  realtime reg_release_time;
+
   // Pin edges fall between clock edges, at a random phase
   task automatic core_reset(input bit restart, input int tone, input int mask);
     #(clk_period_ns * (50 + draw(900)) / 1000.0);
@@ -809,6 +818,7 @@ module minv_tb;
     end
     #(clk_period_ns * CORE_RESET_CYCLES);
     rst_n = 1'b1;
+    core_release_time = $realtime;
     if (tone >= 0) begin
       queue_tone(tone, 0, 0);
     end
@@ -822,6 +832,19 @@ module minv_tb;
     reg_rst_n = 1'b0;
     #(REG_PERIOD_NS * REG_RESET_CYCLES);
     reg_rst_n = 1'b1;
+    reg_release_time = $realtime;
+  endtask
+
+  // After a core reset alone, with ENABLE set, the image arrives and the
+  // feeder opens within its bound
+  task automatic expect_reopen();
+    while (gram_tready !== 1'b1 &&
+           $realtime - core_release_time < CORE_REOPEN_CYCLES * REG_PERIOD_NS + clk_period_ns) begin
+      @(posedge clk);
+    end
+    if (gram_tready !== 1'b1) begin
+      fail($sformatf("gram_tready still low %0d reg_clk cycles after a core reset", CORE_REOPEN_CYCLES));
+    end
   endtask
 
   // Register reset with a read that either waits through it or is raised in
@@ -846,6 +869,11 @@ module minv_tb;
         end
       end
     join
+
+    // The acknowledge is sampled on the falling edge after it
+    if (agent_ack_time - reg_release_time > (REG_REOPEN_CYCLES + 0.5) * REG_PERIOD_NS + 0.01) begin
+      fail($sformatf("reg_ack %0.1f ns after a register reset", agent_ack_time - reg_release_time));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1161,11 +1189,11 @@ module minv_tb;
 
     // Counters and CLEAR, each cleared only once it has settled, because an
     // increment still crossing could land after the clear
-    reg_poll(ADDR_PIVOT, pivots_expected);
-    reg_poll(ADDR_DROP, drops_expected);
+    counter_expect(ADDR_PIVOT, pivots_expected);
+    reg_expect(ADDR_DROP, drops_expected);
     reg_write(ADDR_CLEAR, 32'h3);
-    reg_poll(ADDR_PIVOT, 32'h0);
-    reg_poll(ADDR_DROP, 32'h0);
+    reg_expect(ADDR_PIVOT, 32'h0);
+    reg_expect(ADDR_DROP, 32'h0);
     pivot_base = pivots_expected;
     queue_tones(CATEGORY_PIVOT, 0, 3);
     queue_beat(0, 0, 1'b1, 1'b1, 0, 0);
@@ -1173,23 +1201,23 @@ module minv_tb;
     queue_beat(0, 1, 1'b0, 1'b1, 0, 0);
     queue_tones(CATEGORY_RANDOM, 1, 1);
     wait_drain();
-    reg_poll(ADDR_PIVOT, 32'd3);
-    reg_poll(ADDR_DROP, 32'd2);
+    counter_expect(ADDR_PIVOT, 32'd3);
+    reg_expect(ADDR_DROP, 32'd2);
     if (pivots_expected - pivot_base != 3 || drops_expected != 2) begin
       fail("testbench miscounted its pivot or drop cases");
     end
     reg_write(ADDR_CLEAR, 32'h1);
     reg_expect(ADDR_CLEAR, 32'h0);
-    reg_poll(ADDR_PIVOT, 32'd0);
+    reg_expect(ADDR_PIVOT, 32'd0);
     reg_expect(ADDR_DROP, 32'd2);
     queue_tones(CATEGORY_PIVOT, 4, 1);
     wait_drain();
-    reg_poll(ADDR_PIVOT, 32'd1);
+    counter_expect(ADDR_PIVOT, 32'd1);
     reg_write(ADDR_CLEAR, 32'h2);
-    reg_poll(ADDR_DROP, 32'd0);
+    reg_expect(ADDR_DROP, 32'd0);
     reg_expect(ADDR_PIVOT, 32'd1);
     reg_write(ADDR_CLEAR, 32'h3);
-    reg_poll(ADDR_PIVOT, 32'd0);
+    reg_expect(ADDR_PIVOT, 32'd0);
     reg_expect(ADDR_DROP, 32'd0);
   endtask
 
@@ -1288,10 +1316,10 @@ module minv_tb;
     if (drops != drops_expected) begin
       fail($sformatf("testbench counted %0d drops, its framing model %0d", drops, drops_expected));
     end
-    reg_poll(ADDR_DROP, drops);
+    counter_expect(ADDR_DROP, drops);
     reg_expect(ADDR_PIVOT, 32'h0);
     reg_write(ADDR_CLEAR, 32'h2);
-    reg_poll(ADDR_DROP, 32'h0);
+    reg_expect(ADDR_DROP, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1307,14 +1335,14 @@ module minv_tb;
       queue_tones(CATEGORY_RANGE, 0, category_count[CATEGORY_RANGE]);
       queue_tones(CATEGORY_EDGE, 0, category_count[CATEGORY_EDGE]);
       wait_drain();
-      reg_poll(ADDR_PIVOT, pivots_expected);
+      counter_expect(ADDR_PIVOT, pivots_expected);
     end
     if (pivots_expected == 0) begin
       fail("no tone with a clamped pivot was checked");
     end
     reg_expect(ADDR_DROP, 32'h0);
     reg_write(ADDR_CLEAR, 32'h1);
-    reg_poll(ADDR_PIVOT, 32'h0);
+    reg_expect(ADDR_PIVOT, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1337,7 +1365,10 @@ module minv_tb;
       ready_mode = READY_LOW;
       cuts = packets_cut;
       fork
-        core_reset(1'b1, -1, 0);
+        begin
+          core_reset(1'b1, -1, 0);
+          expect_reopen();
+        end
         begin
           repeat (4) @(posedge clk);
           reg_read(ADDR_LAMBDA + 8'd12, data);
@@ -1373,6 +1404,7 @@ module minv_tb;
             beat == 9 && last_accepted_tone == cut_tone);
       @(posedge clk);
       core_reset(beat % 2 == 0, -1, 0);
+      expect_reopen();
       wait_drain();
     end
 
@@ -1392,7 +1424,7 @@ module minv_tb;
     queue_tones(CATEGORY_RANDOM, 0, 4);
     queue_tones(CATEGORY_PIVOT, 4, 1);
     wait_drain();
-    reg_poll(ADDR_PIVOT, 32'd2);
+    counter_expect(ADDR_PIVOT, 32'd2);
 
     // Quiet reset: registers and counters return to reset values, and the
     // regularization terms to zero
@@ -1421,9 +1453,14 @@ module minv_tb;
     queue_tones(CATEGORY_RANDOM, 40, 16);
     repeat (300 + draw(300)) @(posedge clk);
     core_mask = (1 << 2) | (1 << 0);
-    reg_reset_and_read(1'b0, ADDR_LAMBDA, 32'h0);
-    wait_image();
-    core_mask = 1 << 0;
+    fork
+      reg_reset_and_read(1'b0, ADDR_LAMBDA, 32'h0);
+      begin
+        wait (reg_rst_n === 1'b0);
+        @(posedge reg_rst_n);
+        core_mask = 1 << 0;
+      end
+    join
     queue_tones(CATEGORY_RANDOM, 50, 4);
     wait_drain();
 
@@ -1545,6 +1582,7 @@ module minv_tb;
       program_set(set);
       repeat (offset) @(posedge reg_clk);
       core_reset(1'b1, category_tone(CATEGORY_RANDOM, offset + 30), 1 << set);
+      expect_reopen();
       wait_drain();
     end
 
