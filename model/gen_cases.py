@@ -27,17 +27,21 @@ def lambda_word(mant, exponent):
 # Regularization sets
 # -----------------------------------------------------------------------------
 
-# Set 1 mixes terms below and above the tone exponents. Set 2 is its bitwise
-# complement, so every register bit is one in at least one set.
+# Set 1 mixes terms below and above the tone exponents. Set 2 holds the
+# complement of each mantissa with its top bit set, at exponents 16 to 20, so
+# its terms lie within a factor of 64 of each other and no diagonal is
+# rounded away, and together the sets set every mantissa bit.
 LAMBDA_MODERATE = [
     lambda_word(0x0C35, 0), lambda_word(0x5A17, 3), lambda_word(0x00F1, 9),
     lambda_word(0x7FFF, 1), lambda_word(0x1234, 14), lambda_word(0x0001, 20),
     lambda_word(0xA5A5, 6), lambda_word(0x3C96, 11),
 ]
+LAMBDA_HIGH_EXPONENTS = [20, 16, 17, 18, 19, 16, 17, 18]
 LAMBDA_SETS = [
     [0] * 8,
     LAMBDA_MODERATE,
-    [~word & 0x1FFFFF for word in LAMBDA_MODERATE],
+    [lambda_word((~word & 0xFFFF) | 0x8000, exponent)
+     for word, exponent in zip(LAMBDA_MODERATE, LAMBDA_HIGH_EXPONENTS)],
 ]
 
 
@@ -201,6 +205,14 @@ def edge_cases(rng):
             entries[model.entry_index(i, j)] = (rng.randint(-900, 900),
                                                 rng.randint(-900, 900))
     cases.append((entries, 11))
+
+    # With set 2 at E = 20, user 0's term is 62410, just under 2^16. Off its
+    # diagonal, entries (0,4) and (2,3) would cross 2^16 with that term added,
+    # so the common shift shows whether the feeder took them for diagonals.
+    entries = diagonal([1000, 3000, 2000, 2500, 1500, 3500, 1200, 2200])
+    entries[model.entry_index(0, 4)] = (10000, -700)
+    entries[model.entry_index(2, 3)] = (9000, 400)
+    cases.append((entries, 20))
     return cases
 
 
@@ -220,6 +232,17 @@ def feeder_clamps(entries, exponent, lambdas):
         if model.round_shift(total, shift) == 32768:
             return True
     return False
+
+
+def shift_sensitive(entries, exponent, lambdas):
+    """An entry of beat 1 or 4 that, taken as a diagonal, widens the shift."""
+    def term(k):
+        mant = lambdas[k] & 0xFFFF
+        return model.round_shift(mant, exponent - ((lambdas[k] >> 16) & 0x1F))
+    widest = max(model.width(entries[model.entry_index(k, k)][0] + term(k))
+                 for k in range(8))
+    return any(model.width(entries[index][0] + term(0)) > max(widest, 16)
+               for index in (4, 16))
 
 
 def negative_saturation(entries, exponent, lambdas):
@@ -251,6 +274,11 @@ def check_categories(tones):
 
     assert any(feeder_clamps(t["entries"], t["exponent"], LAMBDA_SETS[1])
                for t in tones), "no stored diagonal clamped"
+    assert any(shift_sensitive(t["entries"], t["exponent"], LAMBDA_SETS[2])
+               for t in tones), "no tone shows an off-diagonal taken as a diagonal"
+    unflagged = [t for t in tones if t["category"] == "random"
+                 and not t["tuser"][2] >> 8 & 3]
+    assert len(unflagged) == 64, "set 2 flags random tones"
     assert any(negative_saturation(t["entries"], t["exponent"], LAMBDA_SETS[0])
                for t in tones), "no negative part saturated"
 

@@ -999,6 +999,7 @@ module minv_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_fixed_rate();
+    use_set(2);
     ready_mode = READY_HIGH;
     @(posedge clk);
     fixed_rate_check = 1'b1;
@@ -1282,6 +1283,15 @@ module minv_tb;
       queue_cut(tone, 1, 1'b0);
       queue_tone(tone + 9, 0, 0);
       drops++;
+      queue_cut(tone, 8, 1'b0);
+      queue_tone(tone + 11, 0, 0);
+      drops++;
+
+      // A single start beat with gram_tlast at beat 9 drops both packets
+      queue_cut(tone, 8, 1'b0);
+      queue_beat(tone, 8, 1'b1, 1'b1, -1, 0);
+      drops += 2;
+      queue_tone(tone + 12, 0, 0);
 
       // Beats after a short packet are discarded up to the next start
       queue_cut(tone, 3, 1'b1);
@@ -1318,6 +1328,21 @@ module minv_tb;
     end
     counter_expect(ADDR_DROP, drops);
     reg_expect(ADDR_PIVOT, 32'h0);
+    reg_write(ADDR_CLEAR, 32'h2);
+    reg_expect(ADDR_DROP, 32'h0);
+
+    // DROP_COUNT saturates, with drops in the cycles where the launcher
+    // frees a ring slot: mostly a start beat followed by a start beat with
+    // gram_tlast, which drops two
+    queue_tones(CATEGORY_RANDOM, 40, 40);
+    for (int n = 0; n < 33100; n++) begin
+      tone = n % tone_count;
+      queue_beat(tone, 0, 1'b1, 1'b0, -1, 0);
+      queue_beat(tone, 1, n % 4 != 3 || n >= 2560, 1'b1, -1, 0);
+    end
+    queue_tone(category_tone(CATEGORY_RANDOM, 3), 0, 0);
+    wait_drain();
+    counter_expect(ADDR_DROP, 32'h0000_FFFF);
     reg_write(ADDR_CLEAR, 32'h2);
     reg_expect(ADDR_DROP, 32'h0);
   endtask
@@ -1403,7 +1428,17 @@ module minv_tb;
       wait (frame_state == FRAME_PACKET && frame_beats == beat && frame_tone == cut_tone ||
             beat == 9 && last_accepted_tone == cut_tone);
       @(posedge clk);
-      core_reset(beat % 2 == 0, -1, 0);
+      fork
+        core_reset(beat % 2 == 0, -1, 0);
+        begin
+          wait (rst_n === 1'b0);
+          @(posedge rst_n);
+          reg_access(1'b0, ADDR_LAMBDA + 8'(4 * (beat % 8)), 32'h0, 1'b1, data);
+          if (data !== lambda_mem[8+beat%8]) begin
+            fail($sformatf("LAMBDA%0d read %08x right after a core reset", beat % 8, data));
+          end
+        end
+      join
       expect_reopen();
       wait_drain();
     end
@@ -1708,7 +1743,7 @@ module minv_tb;
       "fixed_rate":      watchdog_cycles = 20000;
       "backpressure":    watchdog_cycles = 90000;
       "registers":       watchdog_cycles = 40000;
-      "malformed":       watchdog_cycles = 30000;
+      "malformed":       watchdog_cycles = 150000;
       "pivots":          watchdog_cycles = 40000;
       "core_resets":     watchdog_cycles = 60000;
       "register_resets": watchdog_cycles = 40000;
