@@ -76,6 +76,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Left free in the layout flow, both change only between shift and
+    # capture with cycles to spare, so their buffer trees get two periods.
+    set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 1 -hold  -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
@@ -90,15 +95,6 @@ set_load 10 [get_ports {inv_*} -filter "direction == output"]
 if {![info exists ::env(MINV_VIEW_SDC)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-
-# ----------------------------------------------------------------------------
-# Asynchronous resets
-# ----------------------------------------------------------------------------
-
-# Both resets are asynchronous at the pins and enter two-stage synchronisers,
-# so they take a bound of one core period to the first stage and no hold check.
-set_max_delay 1017 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -137,6 +133,14 @@ set_input_delay  {*}$register -max $reg_delay $reg_in
 set_input_delay  {*}$register -min 0          $reg_in
 set_output_delay {*}$register -max $reg_delay $reg_out
 set_output_delay {*}$register -min 0          $reg_out
+
+# Asynchronous resets. Both enter two-stage synchronisers, so they take a
+# bound of one core period to the first stage and no hold check. The input
+# delay of each, on its own clock, only gives the bound a start.
+set_input_delay {*}$core     0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports reg_rst_n]
+set_max_delay 1017 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Test ports, which in func take the budgets of the Gram and register ports
 set core_test_delay     [expr {$mode eq "shift" ? $shift_delay : 405}]

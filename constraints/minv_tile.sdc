@@ -45,6 +45,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Left free in the layout flow, both change only between shift and
+    # capture with cycles to spare, so their buffer trees get two periods.
+    set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 1 -hold  -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
