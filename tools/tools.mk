@@ -21,6 +21,7 @@ kit_libs     = $(foreach vt,LVT RVT SLVT, \
                  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS   := $(call kit_libs,SS)
+FAST_LIBS   := $(call kit_libs,FF)
 SRAM_LIB    := $(KIT_LIB_DIR)/fakeram_256x64.lib
 
 # Barred in synthesis: the weakest sizes (the kit's own bar, for routing),
@@ -48,12 +49,12 @@ synthesize = mkdir -p $(2) && \
 # Layout
 # ----------------------------------------------------------------------------
 
-# $(call layout,config,work folder,netlist,flow targets)
+# $(call layout,config,work folder,netlist,flow targets,further settings)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
 	SYNTH_NETLIST_FILES=$(abspath $(3)) MINV_ROOT=$(CURDIR) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(4)
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(5) $(4)
 
 # $(call layout_tcl,script,log,arguments): a script in a layout session of its own
 layout_tcl = $(LAYOUT_EXE) -threads $(THREADS) -exit $(1) $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
