@@ -37,9 +37,22 @@ proc spread_tracks {layer_name low high count} {
     return $picked
 }
 
-# Bits low to high of a bus, as port names
-proc bus_bits {name width} {
-    set bits {}
-    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
-    return $bits
+# Bits low to high of a bus of the design, as port names
+proc bus_bits {name} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> base bit] && $base eq $name} {
+            lappend found [list $bit [$bterm getName]]
+        }
+    }
+    if {![llength $found]} { error "bus_bits: the design has no bus $name" }
+    lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+# Every signal port must have been given a place
+proc check_pins_placed {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "pins: [$bterm getName] has no place" }
+    }
 }

@@ -251,3 +251,6 @@ proc stitch_scan {first_port chains sync_module lockup_master column_width} {
 }
 
 stitch_scan $scan_first_port $scan_chains $sync_module $lockup_master $column_width
+
+# Lockup latches join the supplies by the grid's rules.
+global_connect

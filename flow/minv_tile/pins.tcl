@@ -20,10 +20,10 @@ set corner     2.0
 # straight wire. The valid bits sit above bit 63.
 set west {}
 set east {}
-foreach in [concat [bus_bits west_in_data 64] west_in_valid] \
-        out [concat [bus_bits west_out_data 64] west_out_valid] \
-        east_out [concat [bus_bits east_out_data 64] east_out_valid] \
-        east_in [concat [bus_bits east_in_data 64] east_in_valid] {
+foreach in [concat [bus_bits west_in_data] west_in_valid] \
+        out [concat [bus_bits west_out_data] west_out_valid] \
+        east_out [concat [bus_bits east_out_data] east_out_valid] \
+        east_in [concat [bus_bits east_in_data] east_in_valid] {
     lappend west $in $out
     lappend east $east_out $east_in
 }
@@ -42,8 +42,8 @@ foreach west_pin $west east_pin $east y $rows {
 # the collector in the east, so the feed takes the west half of the edge and
 # the results the east half, with the clock between them.
 set middle [expr {$die_width / 2}]
-set feed   [concat [bus_bits feed_data 64] feed_valid tile_index\[0\] tile_index\[1\] tile_index\[2\]]
-set result [concat rst_n result_valid [bus_bits result_data 32]]
+set feed   [concat [bus_bits feed_data] feed_valid [bus_bits tile_index]]
+set result [concat rst_n result_valid [bus_bits result_data]]
 
 set columns [spread_tracks M5 $corner [expr {$middle - 1.0}] [llength $feed]]
 foreach pin $feed x $columns {
@@ -60,8 +60,10 @@ place_pin -pin_name clk -layer M5 -location [list [lindex [pin_tracks M5 $middle
 # Test pins, south
 # ----------------------------------------------------------------------------
 
-set test [concat [bus_bits scan_in 4] scan_en test_mode [bus_bits scan_out 4]]
+set test [concat [bus_bits scan_in] scan_en test_mode [bus_bits scan_out]]
 set columns [spread_tracks M5 $corner [expr {$die_width - $corner}] [llength $test]]
 foreach pin $test x $columns {
     place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
 }
+
+check_pins_placed
