@@ -57,8 +57,10 @@ with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
         -multiple_clock -no_clock -loops -generated_clocks
 }
+# Messages of the tool's logger go by; the check's own findings remain.
 foreach line [split $report \n] {
-    if {[string trim $line] ne ""} { fail "timing: [string trim $line]" }
+    set line [string trim $line]
+    if {$line ne "" && ![regexp {^\[(WARNING|INFO) [A-Z]+-\d+\]} $line]} { fail "timing: $line" }
 }
 
 # ----------------------------------------------------------------------------
