@@ -115,6 +115,52 @@ def bidiagonal(step):
 # Cases
 # -----------------------------------------------------------------------------
 
+def tie_offset(entries, exponent):
+    """Offsets of each diagonal result from its 16-bit rounding tie, in ulps."""
+    stored, tone_exponent = model.feeder(entries, exponent, [0] * 8)
+    results, _ = model.chain(model.launcher(stored, tone_exponent))
+    _, tuser = model.collector(results)
+    out_exp = (tuser & 0xFF) - ((tuser & 0x80) << 1)
+    offsets = []
+    for k in range(8):
+        value = results[(k, k)]
+        shift = out_exp - value.e
+        offsets.append(value.re % (1 << shift) - (1 << (shift - 1)))
+    return offsets
+
+
+def tie_diagonal(exponent, above):
+    """Diagonal tone whose every result sits at a 16-bit rounding tie.
+
+    Each result rounds the other way after a change of one or two ulps
+    anywhere on its path, so the tone shows small errors that other tones
+    round away. above: the results lie on their ties, else one ulp below.
+    """
+    wanted = 0 if above else -1
+
+    # A diagonal tone's result k is r_k squared, which the search forms
+    # directly; the whole chain then confirms the tone.
+    def result(value):
+        root = model.rsqrt(model.normalize(value, 0, exponent))
+        return model.scale(root, root)
+
+    values = [20000] + [32767] * 7
+    for k in range(8):
+        first = 20000 if k == 0 else 20001 + (1531 * k + 97 * exponent) % 12000
+        top = result(values[0]).e + 8 if k > 0 else None
+        for candidate in range(first, 32768):
+            value = result(candidate)
+            shift = (top if top is not None else value.e + 8) - value.e
+            if value.re % (1 << shift) - (1 << (shift - 1)) == wanted:
+                values[k] = candidate
+                break
+        else:
+            raise AssertionError("no tie for user %d" % k)
+    entries = diagonal(values)
+    assert tie_offset(entries, exponent) == [wanted] * 8, "tie search"
+    return entries
+
+
 def random_cases(rng):
     cases = []
     for number in range(64):
@@ -205,6 +251,12 @@ def edge_cases(rng):
             entries[model.entry_index(i, j)] = (rng.randint(-900, 900),
                                                 rng.randint(-900, 900))
     cases.append((entries, 11))
+
+    # Results at their rounding ties
+    for number in range(16):
+        exponent = (number * 11) % 32
+        above = number % 2 == 0
+        cases.append((tie_diagonal(exponent, above), exponent))
 
     # With set 2 at E = 20, user 0's term is 62410, just under 2^16. Off its
     # diagonal, entries (0,4) and (2,3) would cross 2^16 with that term added,
