@@ -1,0 +1,32 @@
+===========
+Run records
+===========
+
+1 Runs
+======
+
+Each row is a run that decided something, in the order in which the runs were
+made, with its record named. Timing is at the slow corner (SS, 0.63 V, 100 C)
+on the placed database, with ideal clocks, estimated wires, the 5% derates,
+30 ps of setup uncertainty, scan flip-flops and clock gates. Hold is the fast
+corner's under ideal clocks. Overflow and DRC come from routing, which no run
+has reached yet. Area is the die's.
+
+The table gives the figures at the stage that each run reached. Times are in
+ps and areas in um2.
+
+=== ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
+No. Record            Level  RTL     Stage reached    WNS      TNS        Hold   Overflow  DRC   Area
+=== ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
+1   tile_placement    tile   0f9086b detailed place   -37.0    -481.8     --     --        --    10,724
+2   tile_placement    tile   74a6eb2 detailed place   -6.0     -24.7      --     --        --    7,356
+3   tile_lanes        tile   ddf2093 timing repair    +28.4    0          --     --        --    10,788
+4   tile_lanes        tile   ddf2093 timing repair    +42.2    0          +2.5   --        --    7,356
+5   top_placement     top    d9e5ba7 detailed place   -249.6   -388,265   --     --        --    88,811
+6   top_placement     top    d9e5ba7 detailed place   -452.3   -854       --     --        --    88,811
+7   top_placement     top    d9e5ba7 timing repair    met      0          --     --        --    88,811
+8   top_placement     top    ddf2093 timing repair    +20.3    0          +4.0   --        --    88,811
+=== ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
+
+Runs 1 and 3 have two lanes per tile, the others one. A dash marks a figure
+that the run did not measure. Run 7 reached a shortest period of 975.6 ps.
