@@ -26,7 +26,8 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 6   top_placement     top    d9e5ba7 detailed place   -452.3   -854       --     --        --    88,811
 7   top_placement     top    d9e5ba7 timing repair    met      0          --     --        --    88,811
 8   top_placement     top    ddf2093 timing repair    +20.3    0          +4.0   --        --    88,811
+9   top_placement     top    ddf2093 timing repair    +13.8    0          +4.0   --        --    88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Runs 1 and 3 have two lanes per tile, the others one. A dash marks a figure
-that the run did not measure. Run 7 reached a shortest period of 975.6 ps.
+that the run did not measure. Run 7 reached a shortest period of 975.6 ps. Run 9 keeps the top's M6 straps off the tiles.

@@ -18,6 +18,7 @@ Test controls timed in one period          detailed place   -249.6    -388,265
 Test controls given two periods            detailed place   -452.3    -854
 Same, timing repaired after placement      timing repair    met       0
 RTL ddf2093, flow as committed             timing repair    +20.3     0
+Same, top M6 straps kept off the tiles     timing repair    +13.8     0
 ========================================== ================ ========= ============
 
 2 Test controls
@@ -72,8 +73,20 @@ stages of their synchronisers unconstrained. The floorplan check failed on
 ``inv_tuser[10]``, a bit that the pin script did not know of, and pins are now
 placed by the bits that the design has.
 
-5 Unchecked
-===========
+5 Power grid over the tiles
+==========================
+
+The first grid ran the top's M6 straps across the whole die, through the
+tiles' M6 and their reserved band, since the tiles' abstract blocks M6 only
+under its own straps. The top's M6 straps now start above the tile row, the
+cells in the channels reach them over M5, and the tiles join the grid only by
+vias from their M6 pins to M7 (663 on each supply). The floorplan check now
+fails on any power shape of the top below M7 over a tile. Every SRAM's M4
+pins take vias up to the M6 straps of its macro grid (2,640 on VDD), and both
+supplies pass the grid's connectivity check.
+
+6 Unchecked
+=============
 
 Hold, clock skew, the tiles' own paths and routing were not judged. The tile's
 views do not yet reflect a routed tile.

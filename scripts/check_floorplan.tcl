@@ -232,6 +232,23 @@ if {$level eq "minv"} {
         }
         set previous $tile
     }
+    # The top's own power stays off the tiles below M7.
+    foreach tile $tiles {
+        set box [$tile getBBox]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getRoutingLevel] > 6} continue
+                    if {[$wire xMin] < [$box xMax] - $dbu && [$wire xMax] > [$box xMin] + $dbu &&
+                        [$wire yMin] < [$box yMax] - $dbu && [$wire yMax] > [$box yMin] + $dbu} {
+                        fail "keep-out: [$net getName] has [[$wire getTechLayer] getName] over [$tile getName]"
+                        break
+                    }
+                }
+            }
+        }
+    }
     foreach sram $srams {
         if {[$sram getOrient] ne [dict get $target sram_orient]} {
             fail "macros: [$sram getName] is [$sram getOrient], so its pins do not face south"
