@@ -18,6 +18,8 @@ ps and areas in um2.
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 No. Record            Level  RTL     Stage reached    WNS      TNS        Hold   Overflow  DRC   Area
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
+0   r01 (first        tile   6f2fddf synthesis        -69      --         --     --        --    --
+    synthesis)
 1   tile_placement    tile   0f9086b detailed place   -37.0    -481.8     --     --        --    10,724
 2   tile_placement    tile   74a6eb2 detailed place   -6.0     -24.7      --     --        --    7,356
 3   tile_lanes        tile   ddf2093 timing repair    +28.4    0          --     --        --    10,788
@@ -29,5 +31,6 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 9   top_placement     top    ddf2093 timing repair    +13.8    0          +4.0   --        --    88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
-Runs 1 and 3 have two lanes per tile, the others one. A dash marks a figure
+Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
+3 have two lanes per tile, the others one. A dash marks a figure
 that the run did not measure. Run 7 reached a shortest period of 975.6 ps. Run 9 keeps the top's M6 straps off the tiles.

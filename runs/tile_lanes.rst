@@ -5,7 +5,10 @@ Tile synthesis at one and at two lanes
 1 Run
 =====
 
-The tile was synthesized from the RTL of commit ddf2093 at two lanes and at
+The record "First synthesis of the tile and the lane count" chose one lane
+from the cell counts. This run repeats the synthesis with registers and area
+by unit, and places both forms. The tile was synthesized from the RTL of
+commit ddf2093 at two lanes and at
 one lane (``make synth-tile LANES=2`` and ``make synth-tile``), with its own
 constraints at the slow corner, registers kept by name and value, and every
 unit kept as a module. Flip-flops are counted before the scan step, which

@@ -74,7 +74,7 @@ stages of their synchronisers unconstrained. The floorplan check failed on
 placed by the bits that the design has.
 
 5 Power grid over the tiles
-==========================
+===========================
 
 The first grid ran the top's M6 straps across the whole die, through the
 tiles' M6 and their reserved band, since the tiles' abstract blocks M6 only
