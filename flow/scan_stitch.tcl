@@ -2,13 +2,6 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ============================================================================
 
-# Chains run on scan_in[SCAN_FIRST_PORT + c] to scan_out[SCAN_FIRST_PORT + c]
-# for c below SCAN_CHAINS. Every flip-flop of the main clock is shared out in
-# strips by x, and each chain snakes through its strip in columns. Registers
-# of any other clock go at the end of the last chain, behind a lockup latch,
-# and that chain takes the strip nearest to them. The stages of a synchroniser
-# stay together in their own order, so no chain ends on a first stage.
-
 set scan_first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set scan_chains     $::env(SCAN_CHAINS)
 set sync_module     minv_sync
@@ -37,7 +30,8 @@ proc centre {inst} {
 # Scan units
 # ----------------------------------------------------------------------------
 
-# A unit is one flip-flop, or the stages of one synchroniser in order.
+# A unit is one flip-flop, or the stages of one synchroniser in order, so
+# that no chain leaves a synchroniser before its last stage.
 proc scan_units {block sync_paths} {
     set members {}
     set domain {}
@@ -216,7 +210,9 @@ proc stitch_scan {first_port chains sync_module lockup_master column_width} {
         if {[dict get $unit clock] eq $main} { lappend main_units $unit } else { lappend other_units $unit }
     }
 
-    # The last chain takes the strip on the side of the other clocks.
+    # Flip-flops of the main clock are shared out in strips by x. Those of any
+    # other clock go at the end of the last chain behind a lockup latch, and
+    # that chain takes the strip on their side.
     set direction -increasing
     if {[llength $other_units]} {
         set die [$block getDieArea]

@@ -2,11 +2,6 @@
 # scan_swap.tcl : flip-flops to scan flip-flops
 # ============================================================================
 
-# Each DFFHQNx<n> becomes the SDFHx<n> of its threshold flavour under the same
-# name and place, with SE on scan_en. SI stays open until the chains are
-# stitched after the first global placement. Clock gates take test_mode on
-# their test enable.
-
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "scan_swap: no port $name" }
@@ -29,6 +24,8 @@ proc drop_tie {net} {
     }
 }
 
+# Each DFFHQNx<n> becomes the SDFHx<n> of its flavour under the same name.
+# SI stays open until the chains are stitched after the first placement.
 proc swap_to_scan {} {
     set block     [ord::get_db_block]
     set db        [ord::get_db]
@@ -55,6 +52,7 @@ proc swap_to_scan {} {
         incr swapped
     }
 
+    # Clock gates open on test_mode
     set gates 0
     set clock_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
         expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
