@@ -251,9 +251,9 @@ check-placed-top-bad: $(TOP)/gpl.def
 # Later stages
 # ----------------------------------------------------------------------------
 
-.PHONY: route-tile route-top gds signoff
-route-tile route-top gds signoff:
-	@echo "$@: not written yet" >&2; exit 1
+# Clock tree, routing, GDS, views and sign-off of each level
+include flow/minv_tile/backend.mk
+include flow/minv/backend.mk
 
 .PHONY: clean
 clean:
@@ -283,5 +283,5 @@ ci-bench:
 ci-early-tile: $(TILE)/gpl.def
 	signoff run signoff/minv_tile.toml -j 8 --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile
 
-ci-early-top: $(TOP)/synth/minv.v
+ci-early-top: $(TOP)/synth/minv.v $(TILE_VIEWS)/minv_tile.lef
 	signoff run signoff/minv.toml -j 8 --early $(TOP)/synth/minv.v --out $(SIGNOFF_OUT)/ci_early_top

@@ -72,8 +72,7 @@
   "spec": "doc/specification.rst",
   "model": "model/minv_model.py",
   "macros": [
-    "fakeram_256x64",
-    "minv_tile"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -8,18 +8,19 @@ corner. The counts are taken before scan insertion and layout.
 
 The cells of each unit at both lane counts are listed below.
 
-============  ==============  =============
-Unit          LANES = 2       LANES = 1
-============  ==============  =============
-Lanes         10,388 + 10,136 11,249
-Store         4,875           3,482
-West          2,801           2,877
-East          2,848           2,533
-Rsqrt         3,034           3,101
-Tile top      1,385           1,438
-Total         35,475          24,687
-Registers     7,041           4,937
-============  ==============  =============
+==============  ===============  =============
+Unit            LANES = 2        LANES = 1
+==============  ===============  =============
+Lane 0          10,388           11,249
+Lane 1          10,136           --
+Store           4,875            3,482
+West            2,801            2,877
+East            2,848            2,533
+Rsqrt           3,034            3,101
+Tile top        1,385            1,438
+Total           35,475           24,687
+Registers       7,041            4,937
+==============  ===============  =============
 
 The planned size is about 27,000 cells a tile. One lane comes nearest
 (8.6% under), while two lanes are 31% over, so ``LANES`` is set to 1. The

@@ -25,3 +25,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile (derived in the specification)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["west_in_*", "east_in_*", "feed_*", "tile_index*", "rst_n", "scan_en", "test_mode", "scan_in*",
+             "west_out_*", "east_out_*", "result_*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.687]
+output_ns = [-0.015, 0.687]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [-0.015, 4.0]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
