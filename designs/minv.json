@@ -65,14 +65,15 @@
       "+test=pivots",
       "+test=core_resets +seed=5",
       "+test=register_resets +seed=6",
-      "+test=joint_resets +seed=7",
+      "+test=joint_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=transfer_resets +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/minv_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "minv_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -275,8 +275,21 @@ module minv_tile_east
   // Assumptions of the schedule
   // ---------------------------------------------------------------------------
 
+  // The checks wait for a reset of four cycles or more, since the state is
+  // arbitrary before it and the neighbours' resets may glitch at power-up.
+  // Only the assertions read this count, so synthesis drops it.
+  logic [2:0] reset_cycles = 3'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n && reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else if (rst_n && reset_cycles < 3'd4) begin
+      reset_cycles <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_cycles >= 3'd4) begin
       assert (!(push && !pop && queue_count == (POINTER_BITS+1)'(QUEUE_DEPTH)))
         else $error("entry queue overflow");
       assert (!(phase == PHASE_DONE && (&column_valid) && store_full))
