@@ -255,6 +255,9 @@ check-placed-top-bad: $(TOP)/gpl.def
 include flow/minv_tile/backend.mk
 include flow/minv/backend.mk
 
+# Equivalence of the tile's placed netlist with its RTL
+-include tools/eqcheck.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/minv_tile* $(BUILD)/minv $(BUILD)/minv_lanes* $(BUILD)/rtl_lanes*
@@ -278,7 +281,7 @@ ci-unit-top:
 	$(MAKE) -f tests/unit/top.mk unit smoke
 
 ci-bench:
-	signoff run signoff/minv.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench
+	signoff run signoff/minv.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench
 
 ci-early-tile: $(TILE)/gpl.def
 	signoff run signoff/minv_tile.toml -j 8 --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile
