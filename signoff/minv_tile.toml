@@ -5,8 +5,11 @@
 include = "signoff/minv_tile.limits.toml"
 design  = "designs/minv_tile.json"
 
+# The router's database is read as its DEF, which the open tools read.
 [files]
 synth = "build/minv_tile/synth/minv_tile.v"
+def   = "build/minv_tile/orfs/results/asap7/minv_tile/base/6_final.def"
+gds   = "build/minv_tile/orfs/results/asap7/minv_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

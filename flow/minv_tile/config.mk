@@ -31,3 +31,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(MINV_FLOW)/minv_tile/slices.t
 
 export PLACE_DENSITY      = 0.65
 export SCAN_CHAINS        = 4
+
+
+# Clock tree, routing and finishing, kept apart so that they are no input of
+# the floorplan and placement stages
+include $(MINV_FLOW)/minv_tile/backend/stages.mk
