@@ -81,6 +81,10 @@ if {$mode eq "func"} {
     # capture with cycles to spare, so their buffer trees get two periods.
     set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
     set_multicycle_path 1 -hold  -from [get_ports {scan_en test_mode}]
+    # The bound between the clocks would hold them to one core period at the
+    # register domain's flip-flops, counted from the core tree's mean arrival,
+    # so they get the same two periods there.
+    set_max_delay 2034 -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
 }
 
 # ----------------------------------------------------------------------------
