@@ -2,6 +2,126 @@
 # backend.mk : clock tree, routing, GDS and sign-off of the top
 # ============================================================================
 
-.PHONY: cts-top route-top gds-top signoff-top signoff
-cts-top route-top gds-top signoff-top signoff:
-	@echo "$@: not written yet" >&2; exit 1
+TOP_RESULTS    := $(TOP)/orfs/results/asap7/minv/base
+TOP_LOGS       := $(TOP)/orfs/logs/asap7/minv/base
+TOP_NETLIST    := $(TOP)/synth/minv.v
+TOP_FLOW_FILES  = flow/minv/config.mk $(wildcard flow/minv/*.tcl) $(FLOW_FILES) $(TOP_SDC)
+
+# The tile's GDS is named by the tile's own make include where it sets one.
+TILE_GDS       ?= $(TILE)/orfs/results/asap7/minv_tile/base/6_final.gds
+TOP_SETTINGS    = $(LAYOUT_SETTINGS) TILE_GDS=$(abspath $(TILE_GDS)) SRAM_LEF=$(abspath $(TOP_SRAM_LEF))
+
+# SRAM abstract opened at its pin edge, which the floorplan already reads
+TOP_SRAM_LEF := $(TOP)/sram/fakeram_256x64.lef
+
+$(TOP_SRAM_LEF): scripts/sram_lef.py $(KIT_DIR)/lef/fakeram_256x64.lef
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/sram_lef.py $(KIT_DIR)/lef/fakeram_256x64.lef $@
+
+$(TOP)/floorplan.stamp: $(TOP_SRAM_LEF)
+
+# $(call top_stage,flow targets)
+top_stage = $(call layout,flow/minv/config.mk,$(TOP)/orfs,$(TOP_NETLIST),$(1),$(TOP_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-top clock-report-top
+cts-top: $(TOP)/cts.done $(TOP)/clock_report.txt
+
+$(TOP)/cts.stamp: FORCE $(TOP)/place.done
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES) $(TILE_VIEW_FILES))
+
+$(TOP)/cts.done: $(TOP)/cts.stamp
+	$(call top_stage,do-4_1_cts do-4_cts)
+	touch $@
+
+# Clock arrival at the tile clock pins, with the tiles' own insertion delay,
+# at the slow and the fast corner
+TOP_FAST_LIBS = $(FAST_LIBS) $(TILE_VIEWS)/minv_tile_BC.lib $(SRAM_LIB)
+
+# $(call clock_report,design,report,log,constraints)
+clock_report = rm -f $(2); \
+	CHECK_DESIGN=$(1) CLOCK_REPORT=$(2) CLOCK_SDC=$(4) CHECK_LEFS='$(TOP_LEFS)' \
+	CHECK_LIBS='$(TOP_LIBS)' CLOCK_TILE_LIB=$(TILE_VIEWS)/minv_tile_WC.lib CLOCK_CORNER=SS \
+	$(call layout_tcl,scripts/clock_report.tcl,$(3)_SS.log) && \
+	CHECK_DESIGN=$(1) CLOCK_REPORT=$(2) CLOCK_SDC=$(4) CHECK_LEFS='$(TOP_LEFS)' \
+	CHECK_LIBS='$(TOP_FAST_LIBS)' CLOCK_TILE_LIB=$(TILE_VIEWS)/minv_tile_BC.lib CLOCK_CORNER=FF \
+	$(call layout_tcl,scripts/clock_report.tcl,$(3)_FF.log)
+
+$(TOP)/clock_report.txt: $(TOP)/cts.done scripts/clock_report.tcl
+	$(call clock_report,$(TOP_RESULTS)/4_cts.odb,$@.new,$(TOP)/clock_report,$(TOP_SDC))
+	mv $@.new $@
+	@cat $@
+
+# One tile clocked 60 ps late, which the report must refuse
+.PHONY: check-clock-top-bad
+check-clock-top-bad: $(TOP)/cts.done
+	@mkdir -p $(CHECKS)
+	(cat $(TOP_SDC); echo 'set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects [get_pins {g_tile[4].u_tile/clk}]] -filter "direction == output"] -to [get_pins {g_tile[4].u_tile/clk}] 60') > $(CHECKS)/late_tile.sdc
+	$(call expect_fail,$(call clock_report,$(TOP_RESULTS)/4_cts.odb,$(CHECKS)/clock_bad.txt,$(CHECKS)/clock_bad,$(CHECKS)/late_tile.sdc),$(CHECKS)/clock_bad.out,from its west neighbour,$(CHECKS)/clock_bad_SS.log)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+.PHONY: grt-top route-top
+grt-top:   $(TOP)/grt.done
+route-top: $(TOP)/final.done
+
+$(TOP)/grt.done: $(TOP)/cts.done
+	$(call top_stage,do-5_1_grt)
+	touch $@
+
+$(TOP)/route.done: $(TOP)/grt.done
+	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Final database, DEF, netlist, parasitics and the drop analysis
+$(TOP)/final.done: $(TOP)/route.done
+	$(call top_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: gds-top
+gds-top: $(TOP)/gds.done
+
+$(TOP)/gds.stamp: FORCE $(TOP)/final.done
+	$(call stamp,$(TOP_RESULTS)/6_final.def $(TILE_GDS))
+
+$(TOP)/gds.done: $(TOP)/gds.stamp
+	$(call top_stage,do-gds)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-top flat-timing signoff
+signoff-top: $(TOP)/gds.done
+	signoff run signoff/minv.toml -j 8 --out $(SIGNOFF_OUT)/minv
+
+# Flat timing of both levels, from the netlists and parasitics that sign-off
+# extracted at each level
+TILE_SIGNOFF = $(SIGNOFF_OUT)/minv_tile
+TOP_SIGNOFF  = $(SIGNOFF_OUT)/minv
+FLAT_SETTINGS = FLAT_LIBS_SLOW='$(SLOW_LIBS) $(SRAM_LIB)' FLAT_LIBS_FAST='$(FAST_LIBS) $(SRAM_LIB)' \
+	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics \
+	FLAT_SDC=$(TOP_SDC) FLAT_OUT=$(BUILD)/flat_timing
+
+flat-timing:
+	@mkdir -p $(BUILD)/flat_timing
+	$(FLAT_SETTINGS) $(call layout_tcl,scripts/flat_timing.tcl,$(BUILD)/flat_timing/flat_timing.log)
+	@cat $(BUILD)/flat_timing/summary.txt
+
+# Both levels from a clean checkout: the tile is signed off first, since the
+# top takes its views and GDS.
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing

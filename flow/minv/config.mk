@@ -13,7 +13,10 @@ include $(MINV_ROOT)/flow/common.mk
 # ----------------------------------------------------------------------------
 
 export TILE_VIEWS        ?= $(MINV_ROOT)/build/minv_tile/views
-export ADDITIONAL_LEFS    = $(TILE_VIEWS)/minv_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The SRAM's abstract is a copy with its pin edge opened to vias
+# (scripts/sram_lef.py), since turned pins are reached from M5 only.
+export SRAM_LEF          ?= $(MINV_ROOT)/build/minv/sram/fakeram_256x64.lef
+export ADDITIONAL_LEFS    = $(TILE_VIEWS)/minv_tile.lef $(SRAM_LEF)
 export MACRO_WC_LIB_FILES = $(TILE_VIEWS)/minv_tile_WC.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export MACRO_BC_LIB_FILES = $(TILE_VIEWS)/minv_tile_BC.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS    = $(MACRO_WC_LIB_FILES)
@@ -41,3 +44,43 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
 export SCAN_CHAINS         = 4
 export SCAN_FIRST_PORT     = 32
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built without repair. The hook after it puts the SRAMs on the
+# register tree, reads the constraints again for the port budgets and then
+# repairs timing. SDC_FILE is cleared by then, so the path has a name of its
+# own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MINV_FLOW)/minv/cts_pre.tcl
+export POST_CTS_TCL           = $(MINV_FLOW)/minv/cts_post.tcl
+export MINV_SDC               = $(MINV_ROOT)/constraints/minv.sdc
+
+# Skew is bounded, or the builder spends it on data paths, and the tiles'
+# clock pins must stay within the skew that their hold budgets assume.
+export CTS_ARGS               = -max_skew 30 -apply_ndr half
+
+# Repair
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 have no resistance in the platform, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL   = $(MINV_FLOW)/minv/final_pre.tcl
+
+# The tile's GDS is merged in, and the SRAM has none in the kit.
+export TILE_GDS               ?= $(MINV_ROOT)/build/minv_tile/orfs/results/asap7/minv_tile/base/6_final.gds
+export ADDITIONAL_GDS          = $(TILE_GDS)
+export GDS_ALLOW_EMPTY         = fakeram_256x64

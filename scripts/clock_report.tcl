@@ -1,0 +1,101 @@
+# ============================================================================
+# clock_report.tcl : clock arrival at the tiles against the registers
+# ============================================================================
+
+source [file dirname [info script]]/load_design.tcl
+load_checked_design
+
+# Neighbouring tiles' registers within this of each other (ps), as the tiles'
+# hold budgets on their chain inputs assume
+set neighbour_limit 30.0
+
+# ----------------------------------------------------------------------------
+# Constraints and wires
+# ----------------------------------------------------------------------------
+
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set wires [expr {[info exists ::env(CLOCK_WIRES)] ? $::env(CLOCK_WIRES) : "placement"}]
+if {$wires eq "extracted"} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+    estimate_parasitics -$wires
+}
+
+# ----------------------------------------------------------------------------
+# Tile insertion delay
+# ----------------------------------------------------------------------------
+
+# The tile's clock tree delay, from the min and max clock tree paths of its
+# clock pin in the timing view; zero where the view has none.
+proc tree_path {text kind} {
+    set pattern [string map [list KIND $kind] \
+        {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
+    if {![regexp $pattern $text -> value]} { return 0.0 }
+    return $value
+}
+set handle [open $::env(CLOCK_TILE_LIB)]
+set text   [read $handle]
+close $handle
+set insertion [expr {([tree_path $text min] + [tree_path $text max]) / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Midway between the early and the late rising edge, as the port budgets count
+proc rise_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "clock_report: no rising clk arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set register_mean [mean_clock_arrival clk]
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "minv_tile"} { lappend tiles [$inst getName] }
+}
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != 8} { fail "expected 8 tiles, found [llength $tiles]" }
+
+set report [open $::env(CLOCK_REPORT) a]
+puts $report "Clock clk at $::env(CLOCK_CORNER), [file tail $::env(CHECK_DESIGN)], wires $wires, times in ps"
+puts $report [format "Mean arrival at the top's registers   %8.1f" $register_mean]
+puts $report [format "Tile insertion delay (timing view)    %8.1f" $insertion]
+puts $report ""
+puts $report [format "%-22s %9s %11s %11s %11s" Tile "Pin" "Registers" "To mean" "To west"]
+set previous ""
+set worst 0.0
+set pins {}
+foreach tile $tiles {
+    set pin [rise_arrival [get_pins $tile/clk]]
+    set inside [expr {$pin + $insertion}]
+    lappend pins $pin
+    set step "--"
+    if {$previous ne ""} {
+        set difference [expr {$inside - $previous}]
+        set worst [expr {max($worst, abs($difference))}]
+        set step [format %.1f $difference]
+        if {abs($difference) > $neighbour_limit} {
+            fail [format "%s: %.1f ps from its west neighbour, over %.0f" $tile $difference $neighbour_limit]
+        }
+    }
+    puts $report [format "%-22s %9.1f %11.1f %11.1f %11s" [string map {\\ ""} $tile] $pin $inside \
+        [expr {$inside - $register_mean}] $step]
+    set previous $inside
+}
+set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+puts $report ""
+puts $report [format "Largest step between neighbours       %8.1f (limit %.0f)" $worst $neighbour_limit]
+puts $report [format "Spread over all tile pins             %8.1f" $spread]
+puts $report ""
+close $report
+
+finish clock_report
