@@ -16,8 +16,12 @@ sdc  = ["constraints/minv.sdc"]
 name = "shift"
 sdc  = ["constraints/minv.sdc"]
 
+# The layout reads a copy of the SRAM's abstract whose M4 obstruction and
+# supply pins stop short of the pin edge, so that the turned pins can be
+# reached by vias from M5 (scripts/sram_lef.py).
 [[macro]]
 name  = "fakeram_256x64"
+lef   = "build/minv/sram/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
