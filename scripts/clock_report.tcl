@@ -30,17 +30,41 @@ if {$wires eq "extracted"} {
 # ----------------------------------------------------------------------------
 
 # The tile's clock tree delay, from the min and max clock tree paths of its
-# clock pin in the timing view; zero where the view has none.
+# clock pin in the timing view, as tables over the pin's slew or as single
+# values; zero where the view has none.
 proc tree_path {text kind} {
     set pattern [string map [list KIND $kind] \
-        {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
-    if {![regexp $pattern $text -> value]} { return 0.0 }
-    return $value
+        {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> template values]} { return {{0} {0.0}} }
+    set values [split $values ,]
+    if {$template eq "scalar"} { return [list {0} $values] }
+    set pattern [string map [list NAME $template] \
+        {lu_table_template\(NAME\) \{\s*variable_1 : \w+;\s*index_1\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> index]} { error "clock_report: no template $template in the tile's view" }
+    list [split $index ,] $values
 }
+
+# Linear between the table's points, held at its ends
+proc look_up {table slew} {
+    lassign $table index values
+    if {[llength $index] == 1 || $slew <= [lindex $index 0]} { return [lindex $values 0] }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set x1 [lindex $index $i]
+        if {$slew <= $x1} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+    return [lindex $values end]
+}
+
 set handle [open $::env(CLOCK_TILE_LIB)]
 set text   [read $handle]
 close $handle
-set insertion [expr {([tree_path $text min] + [tree_path $text max]) / 2.0}]
+set early_table [tree_path $text min]
+set late_table  [tree_path $text max]
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -68,15 +92,16 @@ if {[llength $tiles] != 8} { fail "expected 8 tiles, found [llength $tiles]" }
 set report [open $::env(CLOCK_REPORT) a]
 puts $report "Clock clk at $::env(CLOCK_CORNER), [file tail $::env(CHECK_DESIGN)], wires $wires, times in ps"
 puts $report [format "Mean arrival at the top's registers   %8.1f" $register_mean]
-puts $report [format "Tile insertion delay (timing view)    %8.1f" $insertion]
 puts $report ""
-puts $report [format "%-22s %9s %11s %11s %11s" Tile "Pin" "Registers" "To mean" "To west"]
+puts $report [format "%-22s %9s %9s %11s %11s %11s %11s" Tile "Pin" "Slew" "Insertion" "Registers" "To mean" "To west"]
 set previous ""
 set worst 0.0
 set pins {}
 foreach tile $tiles {
-    set pin [rise_arrival [get_pins $tile/clk]]
-    set inside [expr {$pin + $insertion}]
+    set pin       [rise_arrival [get_pins $tile/clk]]
+    set slew      [get_property [get_pins $tile/clk] slew_max_rise]
+    set insertion [expr {([look_up $early_table $slew] + [look_up $late_table $slew]) / 2.0}]
+    set inside    [expr {$pin + $insertion}]
     lappend pins $pin
     set step "--"
     if {$previous ne ""} {
@@ -87,8 +112,8 @@ foreach tile $tiles {
             fail [format "%s: %.1f ps from its west neighbour, over %.0f" $tile $difference $neighbour_limit]
         }
     }
-    puts $report [format "%-22s %9.1f %11.1f %11.1f %11s" [string map {\\ ""} $tile] $pin $inside \
-        [expr {$inside - $register_mean}] $step]
+    puts $report [format "%-22s %9.1f %9.1f %11.1f %11.1f %11.1f %11s" [string map {\\ ""} $tile] $pin $slew \
+        $insertion $inside [expr {$inside - $register_mean}] $step]
     set previous $inside
 }
 set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
