@@ -5,7 +5,7 @@
 TOP_RESULTS    := $(TOP)/orfs/results/asap7/minv/base
 TOP_LOGS       := $(TOP)/orfs/logs/asap7/minv/base
 TOP_NETLIST    := $(TOP)/synth/minv.v
-TOP_FLOW_FILES  = flow/minv/config.mk $(wildcard flow/minv/*.tcl) $(FLOW_FILES) $(TOP_SDC)
+TOP_FLOW_FILES  = flow/minv/config.mk $(FLOW_FILES) $(TOP_SDC)
 
 # The tile's GDS is named by the tile's own make include where it sets one.
 TILE_GDS       ?= $(TILE)/orfs/results/asap7/minv_tile/base/6_final.gds
@@ -27,11 +27,14 @@ top_stage = $(call layout,flow/minv/config.mk,$(TOP)/orfs,$(TOP_NETLIST),$(1),$(
 # Clock tree
 # ----------------------------------------------------------------------------
 
-.PHONY: cts-top clock-report-top
+.PHONY: cts-top
 cts-top: $(TOP)/cts.done $(TOP)/clock_report.txt
 
+# Each stage runs again only when the database that it starts from, or one of
+# its own settings, changes content.
 $(TOP)/cts.stamp: FORCE $(TOP)/place.done
-	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES) $(TILE_VIEW_FILES))
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES) $(TILE_VIEW_FILES) \
+	  flow/minv/cts_pre.tcl flow/minv/cts_post.tcl tools/top_cts.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.stamp
 	$(call top_stage,do-4_1_cts do-4_cts)
@@ -70,16 +73,25 @@ check-clock-top-bad: $(TOP)/cts.done
 grt-top:   $(TOP)/grt.done
 route-top: $(TOP)/final.done
 
-$(TOP)/grt.done: $(TOP)/cts.done
+$(TOP)/grt.stamp: FORCE $(TOP)/cts.done
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES))
+
+$(TOP)/grt.done: $(TOP)/grt.stamp
 	$(call top_stage,do-5_1_grt)
 	touch $@
 
-$(TOP)/route.done: $(TOP)/grt.done
+$(TOP)/route.stamp: FORCE $(TOP)/grt.done
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES))
+
+$(TOP)/route.done: $(TOP)/route.stamp
 	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 # Final database, DEF, netlist, parasitics and the drop analysis
-$(TOP)/final.done: $(TOP)/route.done
+$(TOP)/final.stamp: FORCE $(TOP)/route.done
+	$(call stamp,$(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) flow/minv/final_pre.tcl)
+
+$(TOP)/final.done: $(TOP)/final.stamp
 	$(call top_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	touch $@
 
@@ -106,18 +118,24 @@ signoff-top: $(TOP)/gds.done
 	signoff run signoff/minv.toml -j 8 --out $(SIGNOFF_OUT)/minv
 
 # Flat timing of both levels, from the netlists and parasitics that sign-off
-# extracted at each level
-TILE_SIGNOFF = $(SIGNOFF_OUT)/minv_tile
-TOP_SIGNOFF  = $(SIGNOFF_OUT)/minv
-FLAT_SETTINGS = FLAT_LIBS_SLOW='$(SLOW_LIBS) $(SRAM_LIB)' FLAT_LIBS_FAST='$(FAST_LIBS) $(SRAM_LIB)' \
+# wrote at each level, for every mode at the slow and the fast corner
+TILE_SIGNOFF  = $(SIGNOFF_OUT)/minv_tile
+TOP_SIGNOFF   = $(SIGNOFF_OUT)/minv
+FLAT_OUT      = $(BUILD)/flat_timing
+FLAT_SETTINGS = FLAT_LIBS_SS='$(SLOW_LIBS) $(SRAM_LIB)' FLAT_LIBS_FF='$(FAST_LIBS) $(SRAM_LIB)' \
 	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
 	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics \
-	FLAT_SDC=$(TOP_SDC) FLAT_OUT=$(BUILD)/flat_timing
+	FLAT_SDC=$(TOP_SDC) FLAT_OUT=$(FLAT_OUT)
 
+# Every mode and corner runs, and the target fails after them if one failed.
 flat-timing:
-	@mkdir -p $(BUILD)/flat_timing
-	$(FLAT_SETTINGS) $(call layout_tcl,scripts/flat_timing.tcl,$(BUILD)/flat_timing/flat_timing.log)
-	@cat $(BUILD)/flat_timing/summary.txt
+	@mkdir -p $(FLAT_OUT); rm -f $(FLAT_OUT)/*.summary
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_SETTINGS) $(LAYOUT_EXE) -threads $(THREADS) -exit \
+	    scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(FLAT_OUT)/$${mode}_$$corner.summary ]; then cat $(FLAT_OUT)/$${mode}_$$corner.summary; \
+	  else echo "$$mode $$corner: did not finish, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; fi; \
+	done; done; exit $$status
 
 # Both levels from a clean checkout: the tile is signed off first, since the
 # top takes its views and GDS.

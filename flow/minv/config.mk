@@ -58,9 +58,9 @@ export PRE_CTS_TCL            = $(MINV_FLOW)/minv/cts_pre.tcl
 export POST_CTS_TCL           = $(MINV_FLOW)/minv/cts_post.tcl
 export MINV_SDC               = $(MINV_ROOT)/constraints/minv.sdc
 
-# Skew is bounded, or the builder spends it on data paths, and the tiles'
+# Skew is bounded (ps), or the builder spends it on data paths, and the tiles'
 # clock pins must stay within the skew that their hold budgets assume.
-export CTS_ARGS               = -max_skew 30 -apply_ndr half
+export TOP_MAX_SKEW           = 30
 
 # Repair
 export HOLD_SLACK_MARGIN      = 5

@@ -18,3 +18,6 @@ foreach inst [$block getInsts] {
 # The platform's clock wire value is twice that of the M5 and M6 wires that the
 # tree is routed on, and would make the builder overbuffer the long row.
 set_wire_rc -clock -layer M5
+
+# Tree builder and repair settings
+source $::env(MINV_ROOT)/tools/top_cts.tcl
