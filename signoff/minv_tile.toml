@@ -23,6 +23,25 @@ sdc  = ["constraints/minv_tile.sdc"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# ----------------------------------------------------------------------------
+# Chain kind bits
+# ----------------------------------------------------------------------------
+
+# Each stream into the tile has one fixed order, so the element's kind is
+# implied by its place in the frame, and the tile reads bits 61:0 only.
+[[allow]]
+what   = "unread_input"
+names  = ["west_in_data[62]", "west_in_data[63]", "east_in_data[62]", "east_in_data[63]",
+          "feed_data[62]", "feed_data[63]"]
+reason = "the kind bits 63:62 of a chain value are implied by the stream order, which the tile follows"
+
+# East entries are of kind 0 or 1 and west entries of kind 2, so these bits
+# are constant on the tile's outputs.
+[[allow]]
+what   = "constant_output"
+names  = ["east_out_data[63]", "west_out_data[62]", "west_out_data[63]"]
+reason = "the kind bits of the east stream (0 or 1) and of the west stream (always 2) that the tile sends"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
