@@ -49,7 +49,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    set stage_options [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize {*}$stage_options
 
 write_netlist $out_dir/$top.v
 report_results          > $out_dir/results.txt

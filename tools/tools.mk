@@ -37,11 +37,15 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# A folder in SYNTH_STAGES gets the inner stages of the run, which guide the
+# equivalence check. The netlist is the same with or without it.
+SYNTH_STAGES ?=
+
 # $(call synthesize,top,output folder,constraints,sources,black boxes,macro libraries)
 synthesize = mkdir -p $(2) && \
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_LIBS='$(SLOW_LIBS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) SYNTH_STAGES='$(SYNTH_STAGES)' \
 	$(SYNTHESIS_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
