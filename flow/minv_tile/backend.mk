@@ -89,5 +89,8 @@ check-slices-tile-bad: $(TILE)/gds.done
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-tile: $(TILE)/gds.done $(TILE_VIEWS)/views.done
-	signoff run signoff/minv_tile.toml -j 8 --out $(SIGNOFF_OUT)/minv_tile
+	signoff run signoff/minv_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/minv_tile
