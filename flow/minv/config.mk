@@ -37,6 +37,9 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# The rails' via stacks to M7 are kept to the channels between the tiles.
+export POST_PDN_TCL        = $(MINV_FLOW)/minv/pdn_post.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
