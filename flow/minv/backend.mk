@@ -81,7 +81,7 @@ $(TOP)/grt.done: $(TOP)/grt.stamp
 	touch $@
 
 $(TOP)/route.stamp: FORCE $(TOP)/grt.done
-	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES))
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES) tools/top_route.tcl)
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
