@@ -9,8 +9,10 @@ Each row is a run that decided something, in the order in which the runs were
 made, with its record named. Timing is at the slow corner (SS, 0.63 V, 100 C)
 on the placed database, with ideal clocks, estimated wires, the 5% derates,
 30 ps of setup uncertainty, scan flip-flops and clock gates. Hold is the fast
-corner's under ideal clocks. Overflow and DRC come from routing, which no run
-has reached yet. Area is the die's.
+corner's under ideal clocks. A routed run gives sign-off's timing instead, on
+the built tree and extracted wires. Overflow (tracks over capacity after
+global routing) and DRC (the router's violations) come from routing. Area is
+the die's.
 
 The table gives the figures at the stage that each run reached. Times are in
 ps and areas in um2.
@@ -29,8 +31,15 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 7   top_placement     top    d9e5ba7 timing repair    met      0          --     --        --    88,811
 8   top_placement     top    ddf2093 timing repair    +20.3    0          +4.0   --        --    88,811
 9   top_placement     top    ddf2093 timing repair    +13.8    0          +4.0   --        --    88,811
+10  tile_routed       tile   c3c4864 timing repair    +44.2    0          --     --        --    7,356
+11  tile_routed       tile   c3c4864 GDS              +45.0    0          +8.2   46        0     7,356
+12  tile_routed       tile   c3c4864 GDS              +32.9    0          +9.9   223       0     7,356
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
 3 have two lanes per tile, the others one. A dash marks a figure
 that the run did not measure. Run 7 reached a shortest period of 975.6 ps. Run 9 keeps the top's M6 straps off the tiles.
+Run 10 places the tile's datapath registers in bit-slice columns. Run 11 is
+that tile routed, with sign-off's timing on extracted wires and hold at the
+fast corner; it missed only the static drop (3.4%). Run 12 has the wider M5
+grid and passes sign-off.
