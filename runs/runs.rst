@@ -34,6 +34,11 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 10  tile_routed       tile   c3c4864 timing repair    +44.2    0          --     --        --    7,356
 11  tile_routed       tile   c3c4864 GDS              +45.0    0          +8.2   46        0     7,356
 12  tile_routed       tile   c3c4864 GDS              +32.9    0          +9.9   223       0     7,356
+13  top_route         top    c3c4864 clock tree       -53.4    -17,376    +10.0  --        --    88,811
+14  top_route         top    c3c4864 global route     --       --         --     151       --    88,811
+15  top_route         top    c3c4864 final report     +48.8    0          +5.0   394       37    88,811
+16  top_route         top    c3c4864 final report     +30.4    0          -5.8   176       7     88,811
+17  top_route         top    c3c4864 GDS              +29.6    0          +5.1   176       7     88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -42,4 +47,6 @@ that the run did not measure. Run 7 reached a shortest period of 975.6 ps. Run 9
 Run 10 places the tile's datapath registers in bit-slice columns. Run 11 is
 that tile routed, with sign-off's timing on extracted wires and hold at the
 fast corner; it missed only the static drop (3.4%). Run 12 has the wider M5
-grid and passes sign-off.
+grid and passes sign-off. Runs 13 and 14 rest on the placed tile's views,
+runs 15 to 17 on those of the routed tile, with the flow's extraction after
+detailed routing.
