@@ -114,7 +114,7 @@ $(TOP)/gds.done: $(TOP)/gds.stamp
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff-top flat-timing signoff
-signoff-top: $(TOP)/gds.done
+signoff-top: $(TOP)/gds.done $(TOP)/clock_report.txt
 	signoff run signoff/minv.toml -j 8 --out $(SIGNOFF_OUT)/minv
 
 # Flat timing of both levels, from the netlists and parasitics that sign-off
@@ -136,6 +136,14 @@ flat-timing:
 	  if [ -f $(FLAT_OUT)/$${mode}_$$corner.summary ]; then cat $(FLAT_OUT)/$${mode}_$$corner.summary; \
 	  else echo "$$mode $$corner: did not finish, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; fi; \
 	done; done; exit $$status
+
+# A hold uncertainty of 100 ps, which flat timing must refuse
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	@mkdir -p $(CHECKS) $(FLAT_OUT)
+	(cat $(TOP_SDC); echo 'set_clock_uncertainty -hold 100 [get_clocks clk]') > $(CHECKS)/wide_hold.sdc
+	$(call expect_fail,FLAT_MODE=func FLAT_CORNER=FF $(FLAT_SETTINGS) FLAT_SDC=$(CHECKS)/wide_hold.sdc FLAT_OUT=$(CHECKS)/flat_bad \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit scripts/flat_timing.tcl,$(CHECKS)/flat_bad.log,FAIL hold)
 
 # Both levels from a clean checkout: the tile is signed off first, since the
 # top takes its views and GDS.
