@@ -7,7 +7,7 @@
 
 SCAN_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_TESTS := $(SCAN_ROOT)/tests/scan
-SCAN_BUILD := $(SCAN_ROOT)/build/scan_sim
+SCAN_BUILD ?= $(SCAN_ROOT)/build/scan_sim
 FLOW_HOME  ?= /opt/orfs/flow
 
 TILE_RESULTS := $(SCAN_ROOT)/build/minv_tile/orfs/results/asap7/minv_tile/base
