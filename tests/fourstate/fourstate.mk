@@ -1,0 +1,62 @@
+# ============================================================================
+# fourstate.mk : control outputs known after reset, from an all-X start
+# ============================================================================
+
+# make -f tools/fourstate_poppy.mk fourstate fourstate-bad
+# FOURSTATE_SIDEBAND=valid judges inv_tlast and inv_tuser only with inv_tvalid.
+
+FOURSTATE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FOURSTATE_TESTS := $(FOURSTATE_ROOT)/tests/fourstate
+FOURSTATE_BUILD := $(FOURSTATE_ROOT)/build/fourstate
+FLOW_HOME       ?= /opt/orfs/flow
+
+FOURSTATE_SIDEBAND ?= always
+FOURSTATE_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOURSTATE_SRAM     := $(FOURSTATE_ROOT)/tb/models/fakeram_256x64.sv
+
+# Design files in the order the design description lists them
+FOURSTATE_RTL := $(shell cd $(FOURSTATE_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("designs/minv.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Bad copy
+# ----------------------------------------------------------------------------
+
+# The feeder's in_packet register loses its reset, which leaves gram_tready
+# unknown. The copy must differ from the source, or the check would prove
+# nothing.
+FOURSTATE_BAD := $(FOURSTATE_BUILD)/bad_rtl
+
+$(FOURSTATE_BAD)/rtl.done: $(addprefix $(FOURSTATE_ROOT)/,$(FOURSTATE_RTL))
+	rm -rf $(FOURSTATE_BAD) && mkdir -p $(FOURSTATE_BAD)/rtl
+	cp $(addprefix $(FOURSTATE_ROOT)/,$(FOURSTATE_RTL)) $(FOURSTATE_BAD)/rtl/
+	sed -i '/^ *in_packet *<= *1.b0;/d' $(FOURSTATE_BAD)/rtl/minv_feeder.sv
+	! cmp -s $(FOURSTATE_ROOT)/rtl/minv_feeder.sv $(FOURSTATE_BAD)/rtl/minv_feeder.sv
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# $(call fourstate_simulate,folder) runs files.f in the folder. Only a
+# simulator include sets it, since the run must be four-state.
+ifndef fourstate_simulate
+fourstate_simulate = echo "no four-state simulator: include its make file" >&2; false
+endif
+
+# $(call fourstate_run,folder,design files)
+fourstate_run = mkdir -p $(1) && \
+	printf '%s\n' $(2) $(FOURSTATE_SRAM) $(FOURSTATE_TESTS)/minv_fourstate_tb.sv -v $(FOURSTATE_CELLS) > $(1)/files.f && \
+	start=$$(date +%s); ( cd $(FOURSTATE_ROOT) && $(call fourstate_simulate,$(1)) ) > $(1)/run.log 2>&1; status=$$?; \
+	grep -E 'unknown|checks|FOURSTATE| is ' $(1)/run.log; echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s"
+
+.PHONY: fourstate fourstate-bad
+
+fourstate:
+	$(call fourstate_run,$(FOURSTATE_BUILD)/good,$(addprefix $(FOURSTATE_ROOT)/,$(FOURSTATE_RTL))); \
+	test $$status -eq 0 && grep -q '^FOURSTATE PASSED' $(FOURSTATE_BUILD)/good/run.log
+
+# The bad copy must reach the end and fail on gram_tready
+fourstate-bad: $(FOURSTATE_BAD)/rtl.done
+	$(call fourstate_run,$(FOURSTATE_BUILD)/bad,$(addprefix $(FOURSTATE_BAD)/,$(FOURSTATE_RTL))); \
+	test $$status -ne 0 && grep -q '^FOURSTATE FAILED' $(FOURSTATE_BUILD)/bad/run.log && \
+	grep -Eq '^gram_tready +unknown at +[1-9]' $(FOURSTATE_BUILD)/bad/run.log && echo "bad copy failed as it must"
