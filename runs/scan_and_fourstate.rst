@@ -50,16 +50,17 @@ Top 35          35             clk, reg_clk  2,805 + 418   pass
 =============== ============== ============= ============= ========
 
 The runs and their times (wall clock, with three simulator threads) are given
-in the next table. Icarus (the include's default) served as a second
-simulator on the tile, with its compile counted in the time.
+in the next table. The runs were made in the simulator, and Icarus (the
+include's default) served as a second one on the tile, with its compile
+counted in the time.
 
 ========================== ============== ======== ===========================
 Run                        Simulator      Time     Result
 ========================== ============== ======== ===========================
-Tile, 1,491 cycles         Poppy          1 s      4 of 4 chains pass
-Top, 3,479 cycles          Poppy          5 s      36 of 36 chains pass
-Tile, crossed inputs       Poppy          1 s      fails, chains 0 and 3
-Top, cut input             Poppy          5 s      fails, chain 35
+Tile, 1,491 cycles         simulator      1 s      4 of 4 chains pass
+Top, 3,479 cycles          simulator      5 s      36 of 36 chains pass
+Tile, crossed inputs       simulator      1 s      fails, chains 0 and 3
+Top, cut input             simulator      5 s      fails, chain 35
 Tile, 1,491 cycles         Icarus         197 s    4 of 4 chains pass
 Tile, crossed inputs       Icarus         156 s    fails, chains 0 and 3
 ========================== ============== ======== ===========================

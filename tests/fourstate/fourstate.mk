@@ -2,7 +2,7 @@
 # fourstate.mk : control outputs known after reset, from an all-X start
 # ============================================================================
 
-# make -f tools/fourstate_poppy.mk fourstate fourstate-bad
+# make -f tests/fourstate/fourstate.mk fourstate, once a simulator include sets fourstate_simulate
 # FOURSTATE_SIDEBAND=valid judges inv_tlast and inv_tuser only with inv_tvalid.
 
 FOURSTATE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)

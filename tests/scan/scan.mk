@@ -3,7 +3,7 @@
 # ============================================================================
 
 # make -f tests/scan/scan.mk scan-sim       every chain of the tile and the top
-# make -f tests/scan/scan.mk scan-sim-bad   a tile netlist with two chains crossed
+# make -f tests/scan/scan.mk scan-sim-bad   crossed tile and cut top chains must fail
 
 SCAN_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCAN_TESTS := $(SCAN_ROOT)/tests/scan
