@@ -10,11 +10,11 @@ SCAN_TESTS := $(SCAN_ROOT)/tests/scan
 SCAN_BUILD ?= $(SCAN_ROOT)/build/scan_sim
 FLOW_HOME  ?= /opt/orfs/flow
 
-TILE_RESULTS := $(SCAN_ROOT)/build/minv_tile/orfs/results/asap7/minv_tile/base
-TOP_RESULTS  := $(SCAN_ROOT)/build/minv/orfs/results/asap7/minv/base
-TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-SRAM_MODEL   := $(SCAN_ROOT)/tb/models/fakeram_256x64.sv
+SCAN_TILE_RESULTS := $(SCAN_ROOT)/build/minv_tile/orfs/results/asap7/minv_tile/base
+SCAN_TOP_RESULTS  := $(SCAN_ROOT)/build/minv/orfs/results/asap7/minv/base
+SCAN_TILE_NETLIST ?= $(SCAN_TILE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST  ?= $(SCAN_TOP_RESULTS)/6_final.v
+SCAN_SRAM   := $(SCAN_ROOT)/tb/models/fakeram_256x64.sv
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -24,13 +24,13 @@ SRAM_MODEL   := $(SCAN_ROOT)/tb/models/fakeram_256x64.sv
 # for the low and super-low ones. Their registers and latches get a 10 ps
 # output delay, because the clock tree has none and a register late on the
 # tree would otherwise take its neighbour's new value.
-KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-CELL_DIR   := $(SCAN_BUILD)/cells
-CELLS      := $(foreach vt,R L SL,$(CELL_DIR)/cells_$(vt).v)
+SCAN_KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_CELL_DIR   := $(SCAN_BUILD)/cells
+SCAN_CELLS      := $(foreach vt,R L SL,$(SCAN_CELL_DIR)/cells_$(vt).v)
 
-$(CELL_DIR)/cells_%.v: $(KIT_MODELS)
+$(SCAN_CELL_DIR)/cells_%.v: $(SCAN_KIT_MODELS)
 	mkdir -p $(@D)
-	for model in $(KIT_MODELS); do \
+	for model in $(SCAN_KIT_MODELS); do \
 	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
 	      -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' $$model; \
 	done | if [ $* = R ]; then cat; else sed '/^primitive/,/^endprimitive/d'; fi > $@
@@ -39,13 +39,13 @@ $(CELL_DIR)/cells_%.v: $(KIT_MODELS)
 # Chain lengths
 # ----------------------------------------------------------------------------
 
-$(SCAN_BUILD)/tile_lengths.hex: $(TILE_RESULTS)/scan_chains.txt $(SCAN_TESTS)/chain_lengths.py
+$(SCAN_BUILD)/tile_lengths.hex: $(SCAN_TILE_RESULTS)/scan_chains.txt $(SCAN_TESTS)/chain_lengths.py
 	mkdir -p $(@D)
 	python3 $(SCAN_TESTS)/chain_lengths.py --chains $< --out $@
 
-$(SCAN_BUILD)/top_lengths.hex: $(TOP_RESULTS)/scan_chains.txt $(TILE_RESULTS)/scan_chains.txt $(SCAN_TESTS)/chain_lengths.py
+$(SCAN_BUILD)/top_lengths.hex: $(SCAN_TOP_RESULTS)/scan_chains.txt $(SCAN_TILE_RESULTS)/scan_chains.txt $(SCAN_TESTS)/chain_lengths.py
 	mkdir -p $(@D)
-	python3 $(SCAN_TESTS)/chain_lengths.py --chains $< --tile-chains $(TILE_RESULTS)/scan_chains.txt \
+	python3 $(SCAN_TESTS)/chain_lengths.py --chains $< --tile-chains $(SCAN_TILE_RESULTS)/scan_chains.txt \
 	  --tiles 8 --out $@
 
 # ----------------------------------------------------------------------------
@@ -53,11 +53,11 @@ $(SCAN_BUILD)/top_lengths.hex: $(TOP_RESULTS)/scan_chains.txt $(TILE_RESULTS)/sc
 # ----------------------------------------------------------------------------
 
 # Two scan inputs of the tile crossed, and one of the top's own cut
-$(SCAN_BUILD)/bad_swap/minv_tile.v: $(TILE_NETLIST) $(SCAN_TESTS)/break_chain.py
+$(SCAN_BUILD)/bad_swap/minv_tile.v: $(SCAN_TILE_NETLIST) $(SCAN_TESTS)/break_chain.py
 	mkdir -p $(@D)
 	python3 $(SCAN_TESTS)/break_chain.py $< $@ --mode swap --first 100 --second 2000
 
-$(SCAN_BUILD)/bad_cut/minv.v: $(TOP_NETLIST) $(SCAN_TESTS)/break_chain.py
+$(SCAN_BUILD)/bad_cut/minv.v: $(SCAN_TOP_NETLIST) $(SCAN_TESTS)/break_chain.py
 	mkdir -p $(@D)
 	python3 $(SCAN_TESTS)/break_chain.py $< $@ --mode cut --first 50
 
@@ -70,7 +70,7 @@ $(SCAN_BUILD)/bad_cut/minv.v: $(TOP_NETLIST) $(SCAN_TESTS)/break_chain.py
 ifndef scan_simulate
 scan_simulate = cd $(1) && \
 	iverilog -g2012 -gno-specify -Wno-timescale -s $(2) -o sim $(SCAN_TESTS)/scan_shifter.sv \
-	  $(SCAN_TESTS)/$(2).sv $(3) $(CELLS) > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
+	  $(SCAN_TESTS)/$(2).sv $(3) $(SCAN_CELLS) > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
 	vvp -n sim +lengths=$(1)/lengths.hex
 endif
 
@@ -90,13 +90,13 @@ scan_fail = $(call scan_run,$(1),$(2),$(3),$(4)); \
 
 scan-sim: scan-sim-tile scan-sim-top
 
-scan-sim-tile: $(CELLS) $(SCAN_BUILD)/tile_lengths.hex
-	$(call scan_pass,$(SCAN_BUILD)/tile,minv_tile_scan_tb,$(TILE_NETLIST),$(SCAN_BUILD)/tile_lengths.hex)
+scan-sim-tile: $(SCAN_CELLS) $(SCAN_BUILD)/tile_lengths.hex
+	$(call scan_pass,$(SCAN_BUILD)/tile,minv_tile_scan_tb,$(SCAN_TILE_NETLIST),$(SCAN_BUILD)/tile_lengths.hex)
 
-scan-sim-top: $(CELLS) $(SCAN_BUILD)/top_lengths.hex
-	$(call scan_pass,$(SCAN_BUILD)/top,minv_scan_tb,$(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODEL),$(SCAN_BUILD)/top_lengths.hex)
+scan-sim-top: $(SCAN_CELLS) $(SCAN_BUILD)/top_lengths.hex
+	$(call scan_pass,$(SCAN_BUILD)/top,minv_scan_tb,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_SRAM),$(SCAN_BUILD)/top_lengths.hex)
 
-scan-sim-bad: $(CELLS) $(SCAN_BUILD)/tile_lengths.hex $(SCAN_BUILD)/top_lengths.hex \
+scan-sim-bad: $(SCAN_CELLS) $(SCAN_BUILD)/tile_lengths.hex $(SCAN_BUILD)/top_lengths.hex \
               $(SCAN_BUILD)/bad_swap/minv_tile.v $(SCAN_BUILD)/bad_cut/minv.v
 	$(call scan_fail,$(SCAN_BUILD)/bad_swap,minv_tile_scan_tb,$(SCAN_BUILD)/bad_swap/minv_tile.v,$(SCAN_BUILD)/tile_lengths.hex)
-	$(call scan_fail,$(SCAN_BUILD)/bad_cut,minv_scan_tb,$(SCAN_BUILD)/bad_cut/minv.v $(TILE_NETLIST) $(SRAM_MODEL),$(SCAN_BUILD)/top_lengths.hex)
+	$(call scan_fail,$(SCAN_BUILD)/bad_cut,minv_scan_tb,$(SCAN_BUILD)/bad_cut/minv.v $(SCAN_TILE_NETLIST) $(SCAN_SRAM),$(SCAN_BUILD)/top_lengths.hex)
