@@ -9,7 +9,7 @@ SCAN_THREADS ?= 3
 
 # Four-state, without specify blocks, so the cells' copies give the only delay
 scan_simulate = cd $(1) && printf '%s\n' $(SCAN_TESTS)/scan_shifter.sv $(SCAN_TESTS)/$(2).sv $(3) \
-	  $(addprefix -v ,$(CELLS)) > files.f && \
+	  $(addprefix -v ,$(SCAN_CELLS)) > files.f && \
 	poppy sim -f files.f --top $(2) --seed $(SCAN_SEED) -nospecify --threads $(SCAN_THREADS) \
 	  +lengths=$(1)/lengths.hex
 
