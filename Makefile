@@ -258,6 +258,10 @@ include flow/minv/backend.mk
 # Equivalence of the tile's placed netlist with its RTL
 -include tools/eqcheck.mk
 
+# Scan shift through the routed netlists, and the four-state reset run
+include tools/scan_poppy.mk
+include tools/fourstate_poppy.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/minv_tile* $(BUILD)/minv $(BUILD)/minv_lanes* $(BUILD)/rtl_lanes*
