@@ -273,7 +273,7 @@ proc readers {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
                 set out [$inst findITerm Y]
                 if {[$out getNet] ne "NULL"} { lappend pending [$out getNet] }
             } else {
