@@ -64,6 +64,22 @@ the routed tile's views after the tree (run 5, estimated wires):
     Largest step between neighbours           16.5 (limit 30)
     Spread over all tile pins                 20.2
 
+On the routed top, with extracted wires, the steps between neighbours are
+8.4 ps at the slow corner and 4.1 ps at the fast one. The tree is faster there
+than its estimate, and the tile branches more so: the tiles' registers come
+46 to 59 ps after the top's register mean at the slow corner (35 to 42 ps at
+the fast one), where the tree builder aimed at none. Timing at both levels
+meets with that offset.
+
+::
+
+    Clock clk at SS, 6_final.odb, wires extracted, times in ps
+    Mean arrival at the top's registers      249.4
+    Tile                         Pin      Slew   Insertion   Registers     To mean     To west
+    g_tile[2].u_tile           127.2      30.8       181.1       308.3        58.9         3.4
+    g_tile[7].u_tile           114.1      30.8       181.1       295.2        45.8        -4.4
+    Largest step between neighbours            8.4 (limit 30)
+
 Flat timing over both levels (the tile's routed netlist and parasitics under
 each instance, the top's netlist and its extraction) gives the chain hops
 between neighbouring tiles at least 70.9 ps of hold at the fast corner, against
