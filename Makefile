@@ -273,7 +273,7 @@ clean:
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-unit-tile ci-unit-top ci-bench ci-early-tile ci-early-top
-CI_STEPS := ci-unit-tile ci-unit-top ci-bench gpl-tile checks checks-bad eqcheck-tile eqcheck-tile-bad ci-early-tile ci-early-top
+CI_STEPS := ci-unit-tile ci-unit-top fourstate fourstate-bad ci-bench gpl-tile checks checks-bad eqcheck-tile eqcheck-tile-bad ci-early-tile ci-early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

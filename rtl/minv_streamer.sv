@@ -168,6 +168,16 @@ module minv_streamer (
   always_ff @(posedge clk) begin
     if (pop) begin
       inv_tdata <= queue[read_pointer][127:0];
+    end
+  end
+
+  // The sideband is reset, since a receiver may read it as control even
+  // while inv_tvalid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_tuser <= 11'd0;
+      inv_tlast <= 1'b0;
+    end else if (pop) begin
       inv_tuser <= queue[read_pointer][138:128];
       inv_tlast <= queue[read_pointer][139];
     end
