@@ -35,8 +35,9 @@ from the review of the plan, S1 to S4 from the second review.
      - high
      - Every simulation uses the project's own model with a plain
        overwrite. The wrapper registers read data with a hold enable.
-     - ``+test=workload`` (220 tones) on the RTL. Open on the netlists
-       until the first full sign-off run
+     - ``+test=workload`` (220 tones) on the RTL, and sign-off's gate
+       simulation of every run on both levels' synthesized and routed
+       netlists (record top_signoff)
    * - R3
      - A term is written and the core alone is reset. The core's copy
        returns to its reset value while the register keeps the written one.
@@ -101,7 +102,9 @@ from the review of the plan, S1 to S4 from the second review.
      - medium
      - Delay cells are allowed for hold, and the first synthesis sets the
        planned size.
-     - open: the top has no synthesis or routed run yet
+     - the first synthesis (36,592 cells, record top_placement) and the
+       routed top with its hold buffers (record top_route). The top's own
+       logic is 2.6 times its estimate, which stays listed as open
    * - R11
      - A chain path is a register, a channel and a register under another
        tile's clock tree. At the fast corner about 20 ps is left for skew
@@ -111,7 +114,9 @@ from the review of the plan, S1 to S4 from the second review.
        inputs once, for inputs that change 15 ps ahead of its mean clock
        arrival. The top holds the mean clock arrivals of neighbouring tiles
        within 30 ps, and hold is closed at every corner.
-     - open: flat timing across the hierarchy has not run yet
+     - ``make flat-timing``: the chain hops keep at least 70.9 ps of hold
+       at the fast corner in both modes (record top_route). The top's tree
+       holds neighbouring tile clock pins within 8.4 ps
    * - S1
      - After a core reset the feeder discarded beats up to the next
        ``gram_tlast``. A tone that started right after the reset was taken
@@ -136,7 +141,10 @@ from the review of the plan, S1 to S4 from the second review.
      - medium
      - The top's analysis loads each tile with the power of its own run and
        each SRAM with 3 mW.
-     - open: the top has no IR analysis yet
+     - the top's sign-off drop analysis, which loads each tile with its
+       own run's 12.74 mW and each SRAM with 3 mW more than its Liberty
+       power (record top_signoff). The drop itself is still over the top's
+       share and listed as open
    * - S4
      - An output packet cut by a core reset ends without ``inv_tlast``, so
        the receiver joined it to the next tone.
