@@ -137,7 +137,9 @@ dropped and counted once in DROP_COUNT (section 7).
 The output follows the same transfer rule. Once ``inv_tvalid`` is 1 the
 block holds ``inv_tdata``, ``inv_tuser`` and ``inv_tlast`` stable until the
 beat is transferred. The only exception is a core reset, which takes
-``inv_tvalid`` low in mid-packet (section 7.5).
+``inv_tvalid`` low in mid-packet (section 7.5). A core reset also clears
+``inv_tuser`` and ``inv_tlast`` to 0, so neither is unknown before the first
+beat. ``inv_tdata`` is not reset and is defined only while ``inv_tvalid`` is 1.
 
 Each tone leaves as nine beats in the layout of the Gram input, with
 ``inv_tlast`` on beat 9. The imaginary parts of diagonal entries are 0. The
