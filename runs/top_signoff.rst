@@ -51,6 +51,12 @@ bump column.
     fail drop/VDD: 3.265 % (at most 2), 22.9 mV at g_input_bank[0].u_bank/u_macro (41.136, 127.184)
     fail drop/VSS: 3.1014 % (at most 2), 21.7 mV at u_streamer/inv_tuser[10]$_DFFE_PP_ (640.575, 136.62)
 
+With the bump rows 34.5 um apart (90 points a rail), tried on the same
+layout, VDD read 3.31% at another SRAM's supply pins and VSS 2.82% at the same
+corner, so the SRAMs' own macro grid bounds the VDD drop rather than the bump
+pitch. The sign-off figure of power was 160.9 mW, and each tile counted with
+the 12.74 mW of its own run.
+
 The clock slew misses on leaves of the collector's and feeder's gated
 branches. The tree's estimate put the largest slew at a register at 38 ps,
 and the routed wires add the rest. On a copy of the layout, a slew bound of
