@@ -19,7 +19,11 @@ keeps a third of the M6 tracks for the top.
 
 ## Status
 
-The figures below come from commit 4704e9b unless a row names another run.
+The RTL is frozen at commit 49cd6f5. Later RTL changes need a reason from a
+report, a review or a failing test. The tile's figures come from run 12 of
+the run table (RTL c3c4864, whose tile RTL is that of the freeze), and the
+top's from run 17 and its first sign-off (RTL c3c4864, before the last
+change, which resets the output sideband).
 
 Closed:
 
@@ -28,43 +32,33 @@ Closed:
 * RTL, reference model, testbench and documents at full size: eight tiles,
   eight SRAMs, 56 tone slots per ring. The ten testbench runs pass on the RTL
   in both simulators, coverage passes, and CI is green.
-* Both levels are synthesized and placed on their designed floorplans, with
-  scan chains, and meet placed timing at SS.
+* Both levels are synthesized, placed on their designed floorplans with scan
+  chains, clock trees and routing, and merged to GDS. Scan shift passes
+  through all 36 chains of the routed netlists, and the four-state reset run
+  passes on the frozen RTL.
+* Flat timing over both levels passes in both modes at SS and FF; the chain
+  hops between tiles keep at least 72.5 ps of hold at FF.
 
-Open:
+Open (rows in `signoff/pending`):
 
-* The top's back end (clock tree, routing, GDS, sign-off) is in progress
-  (record `runs/top_route.rst`); the top is not signed off.
+* The top is not signed off. Its first full sign-off passes slack,
+  electrical, equivalence, LVS and power, and misses the static drop
+  (VDD 3.27%, VSS 3.10% against 2.0%), the clock slew at 89 gated leaves
+  (63.6 ps against 60 ps at TT) and 152 end-of-line markers where top wires
+  end at tile pins. Its DRC had not finished, and the top has still to be
+  rebuilt and signed off on the frozen RTL (record `runs/top_signoff.rst`).
 * Mutants: the testbench catches 25 of 30 drawn over all modules (bar 26) and
   18 of 20 in control logic. The five survivors change no output that a
-  legal input reaches (`signoff/pending`).
+  legal input reaches.
 * The top's own logic is 36,592 cells against the estimate of 14,000, mostly
   staging registers of the feeder and collector with the inverter each kit
   flip-flop needs. The locked planned sizes of both levels are twice the
-  specification's estimates (`signoff/pending`).
+  specification's estimates.
 * The tile's post-placement repair does not apply the list of barred cells,
   so about 5,600 of the weakest cell sizes remain in the tile (routing and
   DRC are clean with them).
-
-## Targets and results
-
-The table compares each target with the measured result and names the run
-that gave it.
-
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Core clock at SS, tile | 1.017 ns, setup slack >= 0 | +32.9 ps, TNS 0 (sign-off, extracted) | tile_routed, run 12 |
-| Hold at FF, tile | >= 0 | +9.9 ps | tile_routed, run 12 |
-| Placed timing at SS, top | within 51 ps | +13.8 ps | top_placement, run 9 |
-| Throughput | interval x lanes <= 128 | 128 x 1 = 128 | bench workload |
-| Diagonal path | <= 14 cycles | 13 at tile 0, 14 at tiles 1 to 6 (the test fails above 14) | tile chain unit test |
-| SLVT share | <= 28% each level | tile 12.7%, top 5.8% (placed) | tile_routed, top_placement |
-| Static IR drop, tile | <= 1.0% | 0.65% | tile_routed |
-| Static IR drop, top | <= 2.0% | not yet measured by sign-off | top_route |
-| Tile outline | 56% start, 1.5:1 | 70.04 x 105.03 um, 56.0% | tile_placement |
-| Tile cells | about 27,000 | 24,687 synthesized, 27,888 routed | r01, tile_routed |
-| Top own cells | about 14,000 | 36,592 synthesized | top_placement |
-| Tile DRC and LVS | clean | clean (DRC on 36 of 88 windows) | tile_routed |
+* Sign-off's drop analysis adds the limits' 3 mW to each SRAM's Liberty
+  power (5.78 mW an SRAM) and loads every tile with tile 0's power.
 
 ## Test command
 
@@ -77,7 +71,8 @@ bench, coverage, mutants), synthesis and global placement of the tile with
 the project's own checks and their bad-input runs, the equivalence proof of
 the tile's placed netlist against its RTL, and the early sign-off of both
 levels. It prints one line per step and closes with `ci: N passed, N failed`.
-`make signoff-tile` runs the tile's full sign-off.
+`make signoff` builds both levels to GDS and runs the tile's sign-off, the
+top's and the flat timing; `make signoff-tile` runs the tile's alone.
 
 ## Tools
 
