@@ -39,6 +39,7 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 15  top_route         top    c3c4864 final report     +48.8    0          +5.0   394       37    88,811
 16  top_route         top    c3c4864 final report     +30.4    0          -5.8   176       7     88,811
 17  top_route         top    c3c4864 GDS              +29.6    0          +5.1   176       7     88,811
+18  top_frozen        top    49cd6f5 sign-off         -1.3     -3.1       -3.2   --        --    88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -49,4 +50,5 @@ that tile routed, with sign-off's timing on extracted wires and hold at the
 fast corner; it missed only the static drop (3.4%). Run 12 has the wider M5
 grid and passes sign-off. Runs 13 and 14 rest on the placed tile's views,
 runs 15 to 17 on those of the routed tile, with the flow's extraction after
-detailed routing.
+detailed routing. Run 18 is the top rebuilt from
+the frozen RTL, with sign-off's timing on extracted wires.

@@ -41,12 +41,15 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* The top is not signed off. Its first full sign-off passes slack,
-  electrical, equivalence, LVS and power, and misses the static drop
-  (VDD 3.27%, VSS 3.10% against 2.0%), the clock slew at 89 gated leaves
-  (63.6 ps against 60 ps at TT) and 152 end-of-line markers where top wires
-  end at tile pins. Its DRC had not finished, and the top has still to be
-  rebuilt and signed off on the frozen RTL (record `runs/top_signoff.rst`).
+* The top is not signed off. On the frozen RTL (run 18) it passes
+  structure, crossings, equivalence, rtl, electrical, LVS, power and gate
+  simulation, and misses setup by 1.3 ps and hold by 3.2 ps on three
+  endpoints each (an ECO stage is still to be written), the static drop
+  (VDD 3.26%, VSS 3.01% against 2.0%), the clock slew at 83 leaves
+  (111.9 ps against 60 ps at TT) and 150 end-of-line markers where top wires
+  end at tile pins. Its DRC has not completed, and the levels check waits
+  for the tile's sign-off to run again, since the tile's bench reads the
+  changed streamer.
 * Mutants: the testbench catches 25 of 30 drawn over all modules (bar 26) and
   18 of 20 in control logic. The five survivors change no output that a
   legal input reaches.
