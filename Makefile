@@ -286,6 +286,7 @@ check-drop-bad:
 # Clock tree, routing, GDS, views and sign-off of each level
 include flow/minv_tile/backend.mk
 include flow/minv/backend.mk
+include flow/minv_eco1/eco.mk
 
 # Equivalence of the tile's placed netlist with its RTL
 -include tools/equivalence.mk
