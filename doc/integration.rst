@@ -278,7 +278,9 @@ reset reaches the other through synchronizers. Each reset may be applied
 alone. A core reset drops every tone in flight and keeps the registers, and
 a register reset returns the registers and counters to their reset values
 and lets tones in flight finish, as Lethem-MINV Specification, sections 7.2
-and 7.3 describe.
+and 7.3 describe. ENABLE and the regularization terms reset to 0, so after
+power-up or a register reset the block takes no Gram packet until the terms
+have been written and ENABLE set.
 
 The first access after each reset is given in the table below.
 
@@ -287,12 +289,16 @@ Reset               First access
 =================== ======================================================
 ``rst_n`` alone     The first Gram packet is accepted when ``gram_tready``
                     rises, once the register block has sent its image
-                    (Lethem-MINV Interface, section 7.5).
+                    (Lethem-MINV Interface, section 7.5). ENABLE keeps its
+                    last written value, and ``gram_tready`` stays low if
+                    it is 0.
 ``reg_rst_n`` alone A register access may be requested in the first
                     ``reg_clk`` cycle after the release (Lethem-MINV
-                    Interface, section 7.6). The core stops taking new
-                    packets until the image of reset values has arrived.
-Both                Both of the above. The Gram input waits for
+                    Interface, section 7.6). LAMBDA0 to LAMBDA7 are
+                    written first and then CONTROL with ENABLE = 1. The
+                    core takes no new packet until the image with ENABLE
+                    set has arrived.
+Both                As for ``reg_rst_n`` alone. The Gram input waits for
                     ``gram_tready``, never for a fixed count of cycles.
 =================== ======================================================
 

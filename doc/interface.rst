@@ -188,7 +188,7 @@ listed. Every access is acknowledged, whatever its address.
 Address  Name         Access Reset           Contents
 ======== ============ ====== =============== ========================================
 0x00     ID           RO     0x4D49_0001     identification, bits 15:0 give LANES
-0x04     CONTROL      RW     0x0000_0001     bit 0 ENABLE
+0x04     CONTROL      RW     0x0000_0000     bit 0 ENABLE
 0x08     CLEAR        WO     0x0000_0000     bit 0 clears PIVOT_COUNT,
                                              bit 1 clears DROP_COUNT, reads 0
 0x0C     PIVOT_COUNT  RO     0x0000_0000     bits 15:0, tones with a clamped pivot
@@ -196,11 +196,13 @@ Address  Name         Access Reset           Contents
 0x20+4k  LAMBDA_k     RW     0x0000_0000     bits 15:0 L, bits 20:16 X, k = 0 to 7
 ======== ============ ====== =============== ========================================
 
-ENABLE allows the feeder to take new packets. The regularization term of
-user k is L 2\ :sup:`X` (Lethem-MINV Specification, section 3.5). Both
-counters saturate at 0xFFFF. All registers, the counters included, are
-returned to their reset values by a reset of the register domain and keep
-their values through a reset of the core domain.
+ENABLE allows the feeder to take new packets. It resets to 0, so that after
+a register reset no tone is processed before the terms have been written
+and ENABLE set (section 7.6). The regularization term of user k is
+L 2\ :sup:`X` (Lethem-MINV Specification, section 3.5). Both counters
+saturate at 0xFFFF. All registers, the counters included, are returned to
+their reset values by a reset of the register domain and keep their values
+through a reset of the core domain.
 
 A write to CONTROL or to a LAMBDA register reaches the core as part of a
 whole image of CONTROL and LAMBDA0 to LAMBDA7. The core takes an image only
@@ -298,18 +300,20 @@ Input packet in reception                       its beats are lost and it is not
 Tones in the rings, the chain and the collector lost. A tone that had reached the output
                                                 ring may already be counted
 Output packet in progress                       cut short without ``inv_tlast``
-Image transfer to the core                      abandoned, and the whole image is sent again
+Image transfer to the core                      abandoned, and the whole image is sent again,
+                                                with the registers as last written
 Events on their way to the counters             lost
 Register access                                 completed as usual
 =============================================== ==============================================
 
 After the reset ``gram_tready`` stays low until the image has arrived, which
-takes at most 7 ``reg_clk`` cycles after ``rst_n`` rises. The feeder then
-discards beats until one with ``gram_tuser[5]`` = 1, so the rest
-of a cut packet is never taken as a tone and a packet that starts right
-after the reset is kept. The first output packet after the reset starts with
-``inv_tuser[10]`` = 1, and a receiver drops a packet that a new start of
-packet interrupts.
+takes at most 7 ``reg_clk`` cycles after ``rst_n`` rises. A core reset alone
+leaves ENABLE as it was last written, and ``gram_tready`` then rises only if
+ENABLE is set. The feeder discards beats until one with
+``gram_tuser[5]`` = 1, so the rest of a cut packet is never taken as a tone
+and a packet that starts right after the reset is kept. The first output
+packet after the reset starts with ``inv_tuser[10]`` = 1, and a receiver
+drops a packet that a new start of packet interrupts.
 
 7.6 Register reset
 ------------------
@@ -330,11 +334,35 @@ Register access in progress                     not acknowledged, and every regi
 Image transfer to the core                      abandoned, and the image of reset values is
                                                 sent once the reset ends
 Events on their way to the counters             lost, like the counts they would join
-Input and output streams                        continue, and ``gram_tready`` is low between
-                                                packets until the new image arrives
+Input and output streams                        continue. A packet in reception is received
+                                                to its end and processed (section 7.3), and
+                                                ``gram_tready`` is then low between packets
+                                                until a write sets ENABLE
 =============================================== ==============================================
 
 A request that is raised in the first cycle after ``reg_rst_n`` rises is
-acknowledged within 6 ``reg_clk`` cycles of the rise. The core takes the
-image of reset values between packets, so tones accepted after it use
-ENABLE = 1 and no regularization.
+acknowledged within 6 ``reg_clk`` cycles of the rise. ENABLE reads 0 after a
+register reset, alone or with a core reset. The core takes the image of
+reset values between packets and accepts no packet after it. To resume,
+LAMBDA0 to LAMBDA7 are written and then ENABLE is set. ``gram_tready`` rises
+when the image that holds ENABLE = 1 arrives (section 7.1), and every tone
+accepted from then on uses the new terms.
+
+8. Release History
+==================
+
+The releases are listed below.
+
+======== ==================================================================
+Release  Changes
+======== ==================================================================
+1.0      first release
+1.1      CONTROL.ENABLE resets to 0 in place of 1, so CONTROL resets to
+         0x0000_0000
+======== ==================================================================
+
+Nothing else in the register map or at the streams changed in release 1.1.
+The change was made because a register reset in traffic returned the terms
+to 0 but left ENABLE at 1. The feeder kept taking packets and processed them
+without regularization, and nothing flagged or counted them. The same held
+from power-up until the terms were written.

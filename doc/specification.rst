@@ -646,18 +646,24 @@ the chain, the collector and the output ring, and an output packet in
 progress is cut short without ``inv_tlast``. The registers and the counters
 keep their values. When the reset ends, the register block sends its whole
 image again, and ``gram_tready`` stays low until the image has arrived. The
-feeder then discards beats until a start of packet, so a packet that the
-reset cut is never taken as a tone. The outcome for each kind of transfer is
-given in Lethem-MINV Interface, section 7.5.
+image holds ENABLE as last written, so ``gram_tready`` rises only if ENABLE
+is set. The feeder then discards beats until a start of packet, so a packet
+that the reset cut is never taken as a tone. The outcome for each kind of
+transfer is given in Lethem-MINV Interface, section 7.5.
 
 7.3 Register reset alone
 ------------------------
 
 A reset of the register domain returns every register and both counters to
-their reset values. The crossings are held in reset, so the core stops
-taking new packets between packets until the image of reset values has
-arrived after the reset. Tones in flight are not affected. The outcome for
-each kind of transfer is given in Lethem-MINV Interface, section 7.6.
+their reset values, which are 0 for ENABLE and the terms. The crossings are
+held in reset, so the core stops taking new packets between packets. A
+packet in reception is received to its end and processed as a tone, and
+tones in flight are not affected. The image of reset values then reaches the
+core with ENABLE = 0, so ``gram_tready`` stays low between packets until a
+write sets ENABLE. This holds after a register reset alone and after one
+with a core reset. ENABLE resets to 0 so that no tone is processed before
+the terms have been written. The outcome for each kind of transfer is given
+in Lethem-MINV Interface, section 7.6.
 
 7.4 Minimum reset length
 ------------------------
