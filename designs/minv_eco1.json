@@ -66,7 +66,8 @@
       "+test=core_resets +seed=5",
       "+test=register_resets +seed=6",
       "+test=joint_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=transfer_resets +seed=8"
+      "+test=transfer_resets +seed=8",
+      "+test=enable_resets +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
