@@ -287,6 +287,7 @@ check-drop-bad:
 include flow/minv_tile/backend.mk
 include flow/minv/backend.mk
 include flow/minv_eco1/eco.mk
+include flow/minv_eco1/bench.mk
 
 # Equivalence of the tile's placed netlist with its RTL
 -include tools/equivalence.mk
