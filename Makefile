@@ -178,6 +178,8 @@ TILE_FLOORPLAN_SETTINGS = CHECK_LEVEL=minv_tile CHECK_NETLIST=$(TILE)/synth/minv
 	CHECK_LIMITS=signoff/minv_tile.limits.toml
 TOP_FLOORPLAN_SETTINGS  = CHECK_LEVEL=minv CHECK_NETLIST=$(TOP)/synth/minv.v \
 	CHECK_LIMITS=signoff/minv.limits.toml
+SIGNED_FLOORPLAN_SETTINGS = CHECK_LEVEL=minv CHECK_NETLIST=$(SIGNED_NETLIST) \
+	CHECK_LIMITS=signoff/minv.limits.toml
 
 .PHONY: checks checks-bad check-slvt-tile check-outline-tile check-floorplan-tile check-placed-tile
 .PHONY: check-slvt-tile-bad check-outline-tile-bad check-floorplan-tile-bad check-barred-tile-bad
@@ -289,37 +291,51 @@ include flow/minv/backend.mk
 include flow/minv_eco1/eco.mk
 include flow/minv_eco1/bench.mk
 
+# The top that is signed off and handed off: ECO 1 on release 1.0's layout
+SIGNED_RESULTS := $(ECO1_RESULTS)
+SIGNED_SIGNOFF := $(SIGNOFF_OUT)/minv_eco1
+SIGNED_NETLIST := $(ECO1)/synth/minv.v
+
 # Equivalence of the tile's placed netlist with its RTL
 -include tools/equivalence.mk
 
 # Scan shift through the routed netlists, and the four-state reset run
 SCAN_BUILD        := $(abspath $(BUILD))/scan_sim
 SCAN_TILE_RESULTS := $(abspath $(TILE_RESULTS))
-SCAN_TOP_RESULTS  := $(abspath $(TOP_RESULTS))
+SCAN_TOP_RESULTS  := $(abspath $(SIGNED_RESULTS))
 FOURSTATE_BUILD   := $(abspath $(BUILD))/fourstate
 include tools/scan_shift.mk
 include tools/fourstate_run.mk
+
+# The four-state run on the routed netlists of the signed-off top and the tile
+.PHONY: fourstate-netlist
+fourstate-netlist: $(SCAN_CELLS)
+	$(call fourstate_run,$(FOURSTATE_BUILD)/netlist,$(abspath $(SIGNED_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v) \
+	  $(foreach cells,$(SCAN_CELLS),-v $(cells))); \
+	test $$status -eq 0 && grep -q '^FOURSTATE PASSED' $(FOURSTATE_BUILD)/netlist/run.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from a clean checkout, the top's ECO stage included. The command
-# runs at both levels and the project's checks after it, even where a level
-# failed, and the target fails at the end if anything failed.
+# The tile, release 1.0's top and ECO 1 on it, from a clean checkout. The
+# command runs at the tile and at the ECO's top, and the project's checks
+# after it, even where a level failed, and the target fails at the end if
+# anything failed. make signoff-top still signs off release 1.0's top.
 .PHONY: signoff signoff-build signoff-checks
-signoff-build: $(TILE)/gds.done $(TILE_VIEWS)/views.done $(TOP)/eco.done $(TOP)/gds.done $(TOP)/clock_report.txt
+signoff-build: $(TILE)/gds.done $(TILE_VIEWS)/views.done $(TOP)/eco.done $(TOP)/gds.done $(TOP)/clock_report.txt \
+	$(ECO1)/gds.done
 
 # Only SIGNOFF PASS counts at either level; OPEN exits 0 but fails here.
 signoff:
 	$(MAKE) signoff-build
 	@mkdir -p $(SIGNOFF_CHECKS_OUT); status=0; \
-	for level in tile top; do \
+	for level in tile eco1; do \
 	  $(MAKE) --no-print-directory signoff-$$level 2>&1 | tee $(SIGNOFF_CHECKS_OUT)/signoff_$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS_OUT)/signoff_$$level.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_CHECKS_OUT)/signoff_tile.log $(SIGNOFF_CHECKS_OUT)/signoff_top.log; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_CHECKS_OUT)/signoff_tile.log $(SIGNOFF_CHECKS_OUT)/signoff_eco1.log; \
 	exit $$status
 
 # The project's checks read the results of a build and build nothing, so they
@@ -352,9 +368,9 @@ final-scan:
 	$(call verdict,scan-shift,$$status,$$figure)
 
 final-fourstate:
-	@mkdir -p $(SIGNOFF_CHECKS_OUT); rm -f $(FOURSTATE_BUILD)/good/run.log
-	@$(MAKE) --no-print-directory fourstate > $(SIGNOFF_CHECKS_OUT)/fourstate.log 2>&1; status=$$?; \
-	log=$(FOURSTATE_BUILD)/good/run.log; \
+	@mkdir -p $(SIGNOFF_CHECKS_OUT); rm -f $(FOURSTATE_BUILD)/netlist/run.log
+	@$(MAKE) --no-print-directory fourstate-netlist > $(SIGNOFF_CHECKS_OUT)/fourstate.log 2>&1; status=$$?; \
+	log=$(FOURSTATE_BUILD)/netlist/run.log; \
 	figure=$$(sed -n 's/, end at .*//p' $$log 2>/dev/null | head -1); \
 	unknown=$$(awk '$$2 == "unknown" && $$4 > 0 { printf "%s%s at %d", sep, $$1, $$4; sep = ", " }' $$log 2>/dev/null); \
 	figure="$${figure:+$$figure, control outputs unknown: $${unknown:-none}}"; \
@@ -375,7 +391,7 @@ final-flat-timing:
 final-slvt:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
 	@$(PYTHON) scripts/check_slvt.py $(TILE_RESULTS)/6_final.v > $(SIGNOFF_CHECKS_OUT)/slvt_tile.log 2>&1; tile=$$?; \
-	$(PYTHON) scripts/check_slvt.py $(TOP_RESULTS)/6_final.v > $(SIGNOFF_CHECKS_OUT)/slvt_top.log 2>&1; top=$$?; \
+	$(PYTHON) scripts/check_slvt.py $(SIGNED_RESULTS)/6_final.v > $(SIGNOFF_CHECKS_OUT)/slvt_top.log 2>&1; top=$$?; \
 	share() { sed -n 's/.*SLVT [0-9]* (\([0-9.]*%\))$$/\1/p' $$1 | grep . || echo unknown; }; \
 	figure="tile $$(share $(SIGNOFF_CHECKS_OUT)/slvt_tile.log), top $$(share $(SIGNOFF_CHECKS_OUT)/slvt_top.log) of the cells (at most 28%)"; \
 	$(call verdict,slvt,$$((tile + top)),$$figure)
@@ -391,13 +407,13 @@ FLOORPLAN_FIGURES = s/^Placed utilization /utilization /p; s/^Barred cells .*: \
 final-floorplan:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
 	@( $(call check_tcl,scripts/check_floorplan.tcl,$(TILE_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/floorplan_tile.log,$(TILE_FLOORPLAN_SETTINGS)) ) > /dev/null; tile=$$?; \
-	( $(call check_tcl,scripts/check_floorplan.tcl,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/floorplan_top.log,$(TOP_FLOORPLAN_SETTINGS),TOP) ) > /dev/null; top=$$?; \
+	( $(call check_tcl,scripts/check_floorplan.tcl,$(SIGNED_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/floorplan_top.log,$(SIGNED_FLOORPLAN_SETTINGS),TOP) ) > /dev/null; top=$$?; \
 	figure="tile $$($(call check_summary,$(SIGNOFF_CHECKS_OUT)/floorplan_tile.log,$(FLOORPLAN_FIGURES))); top $$($(call check_summary,$(SIGNOFF_CHECKS_OUT)/floorplan_top.log,$(FLOORPLAN_FIGURES)))"; \
 	$(call verdict,floorplan,$$((tile + top)),$$figure)
 
 final-drop:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
-	@$(PYTHON) scripts/check_drop.py $(TILE_SIGNOFF) $(TOP_SIGNOFF) > $(SIGNOFF_CHECKS_OUT)/drop.log 2>&1; status=$$?; \
+	@$(PYTHON) scripts/check_drop.py $(TILE_SIGNOFF) $(SIGNED_SIGNOFF) > $(SIGNOFF_CHECKS_OUT)/drop.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) drop:' $(SIGNOFF_CHECKS_OUT)/drop.log || { echo "FAIL drop: no verdict, see $(SIGNOFF_CHECKS_OUT)/drop.log"; exit 1; }; \
 	exit $$status
 
@@ -419,7 +435,7 @@ final-clock:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
 	@export CLOCK_WIRES=extracted; \
 	( $(call tile_clock_report,$(TILE_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/clock_tile.txt,$(SIGNOFF_CHECKS_OUT)/clock_tile) ) > /dev/null; tile=$$?; \
-	( $(call clock_report,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/clock_top.txt,$(SIGNOFF_CHECKS_OUT)/clock_top,$(TOP_SDC)) ) > /dev/null; top=$$?; \
+	( $(call clock_report,$(SIGNED_RESULTS)/6_final.odb,$(SIGNOFF_CHECKS_OUT)/clock_top.txt,$(SIGNOFF_CHECKS_OUT)/clock_top,$(TOP_SDC)) ) > /dev/null; top=$$?; \
 	step=$(call report_values,$(SIGNOFF_CHECKS_OUT)/clock_top.txt,Largest step between neighbours); \
 	top_insertion=$(call report_values,$(SIGNOFF_CHECKS_OUT)/clock_top.txt,Mean arrival at the top); \
 	tile_insertion=$(call report_values,$(SIGNOFF_CHECKS_OUT)/clock_tile.txt,Mean arrival at the registers); \

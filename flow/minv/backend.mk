@@ -138,11 +138,10 @@ signoff-top: $(TOP)/gds.done $(TOP)/clock_report.txt
 # Flat timing of both levels, from the netlists and parasitics that sign-off
 # wrote at each level, for every mode at the slow and the fast corner
 TILE_SIGNOFF  = $(SIGNOFF_OUT)/minv_tile
-TOP_SIGNOFF   = $(SIGNOFF_OUT)/minv
 FLAT_OUT      = $(BUILD)/flat_timing
 FLAT_SETTINGS = FLAT_LIBS_SS='$(SLOW_LIBS) $(SRAM_LIB)' FLAT_LIBS_FF='$(FAST_LIBS) $(SRAM_LIB)' \
-	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
-	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics \
+	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(SIGNED_SIGNOFF)/layout/final.v \
+	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics FLAT_TOP_SPEF=$(SIGNED_SIGNOFF)/parasitics \
 	FLAT_SDC=$(TOP_SDC) FLAT_OUT=$(FLAT_OUT)
 
 # Every mode and corner runs, and the target fails after them if one failed.
