@@ -459,8 +459,8 @@ SIGNOFF_JOBS ?= 8
 
 # Two lanes side by side: the simulations, and the layout with the checks that
 # read it. Every step of the layout lane waits for the one before.
-.PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-early-tile ci-early-top
-CI_SIMULATION := ci-bench ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
+.PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-eco1-bench ci-early-tile ci-early-top
+CI_SIMULATION := ci-bench ci-eco1-bench eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top
 CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT)
 
@@ -480,6 +480,10 @@ ci-gates-bad:
 
 ci-bench:
 	signoff run signoff/minv.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench
+
+# The patched copy's RTL and bench, as ECO 1's sign-off reads them
+ci-eco1-bench: $(ECO1)/src.done
+	signoff run signoff/minv_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1_bench
 
 ci-early-tile: $(TILE)/gpl.def
 	signoff run signoff/minv_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile

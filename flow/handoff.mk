@@ -7,7 +7,7 @@
 HANDOFF_OUT      ?= $(BUILD)/handoff
 HANDOFF_JOBS     ?= 4
 HANDOFF_LOGS      = $(HANDOFF_OUT)/logs
-TOP_SIGNOFF_DIR   = $(SIGNOFF_OUT)/minv
+TOP_SIGNOFF_DIR   = $(SIGNED_SIGNOFF)
 TILE_SIGNOFF_DIR  = $(SIGNOFF_OUT)/minv_tile
 
 # The reports are timed by OpenROAD, which gave sign-off's slack on the
@@ -22,7 +22,7 @@ TIMING_EXE       ?= openroad
 SIGNOFF_CORNERS := SS TT FF
 
 HANDOFF_INPUTS = \
-	$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def \
+	$(SIGNED_RESULTS)/6_final.gds $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final.def \
 	$(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def \
 	$(TILE_VIEWS)/minv_tile.lef $(TILE_VIEWS)/minv_tile_WC.lib $(TILE_VIEWS)/minv_tile_BC.lib \
 	$(foreach run,$(TOP_SIGNOFF_DIR) $(TILE_SIGNOFF_DIR), \
@@ -33,11 +33,11 @@ HANDOFF_INPUTS = \
 # are of the final layouts, the tile's views of its final layout, and the
 # top's layout and merged GDS of the current tile.
 HANDOFF_ORDER = \
-	$(TOP_SIGNOFF_DIR)/layout/final.def:$(TOP_RESULTS)/6_final.def \
+	$(TOP_SIGNOFF_DIR)/layout/final.def:$(SIGNED_RESULTS)/6_final.def \
 	$(TILE_SIGNOFF_DIR)/layout/final.def:$(TILE_RESULTS)/6_final.def \
 	$(TILE_VIEWS)/minv_tile.lef:$(TILE_RESULTS)/6_final.def \
-	$(TOP_RESULTS)/6_final.def:$(TILE_VIEWS)/minv_tile.lef \
-	$(TOP_RESULTS)/6_final.gds:$(TILE_RESULTS)/6_final.gds
+	$(SIGNED_RESULTS)/6_final.def:$(TILE_VIEWS)/minv_tile.lef \
+	$(SIGNED_RESULTS)/6_final.gds:$(TILE_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Views
@@ -59,7 +59,7 @@ HANDOFF_VIEWS = \
 
 # Copies
 $(HANDOFF_TOP)/minv.gds:
-	@mkdir -p $(@D); cp $(TOP_RESULTS)/6_final.gds $@
+	@mkdir -p $(@D); cp $(SIGNED_RESULTS)/6_final.gds $@
 $(HANDOFF_TOP)/minv.v:
 	@mkdir -p $(@D); cp $(TOP_SIGNOFF_DIR)/layout/final.v $@
 $(HANDOFF_TOP)/minv_%.spef:
@@ -80,8 +80,20 @@ $(HANDOFF_TILE)/minv_tile_%.spef:
 # Abstract of the top, from its final database
 $(HANDOFF_TOP)/minv.lef:
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
+	ABSTRACT_ODB=$(SIGNED_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
 	  $(call layout_tcl,flow/minv/abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+
+# Release 1.0's abstract, which an ECO must leave as it was
+HANDOFF_RELEASE_LEF = $(HANDOFF_OUT)/release_1.0/minv.lef
+
+$(HANDOFF_RELEASE_LEF):
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
+	  $(call layout_tcl,flow/minv/abstract.tcl,$(HANDOFF_LOGS)/abstract_release.log)
+
+# $(call same_lef,abstract)
+same_lef = if cmp -s $(1) $(HANDOFF_RELEASE_LEF); then echo "PASS lef: $(1) equals release 1.0's abstract"; \
+	else echo "FAIL lef: $(1) differs from release 1.0's abstract"; diff $(HANDOFF_RELEASE_LEF) $(1) | head -8; exit 1; fi
 
 # Timing models of the top, one corner a session
 HANDOFF_LIBS_SS = $(TOP_LIBS)
@@ -138,7 +150,7 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call timing_report,min
 # Targets
 # ----------------------------------------------------------------------------
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(TOP_RESULTS)/6_final.def \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(SIGNED_RESULTS)/6_final.def \
 	--netlist $(HANDOFF_TOP)/minv.v --pins flow/minv/pins.tcl --interface doc/interface.rst
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
@@ -152,7 +164,7 @@ handoff:
 	  [ -s $$input ] || { echo "handoff: missing input $$input" >&2; missing=1; }; \
 	done; exit $$missing
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_TIMING) $(HANDOFF_LIBERTY) $(HANDOFF_LOGS) \
-	  $(HANDOFF_OUT)/manifest.txt
+	  $(dir $(HANDOFF_RELEASE_LEF)) $(HANDOFF_OUT)/manifest.txt
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_OUT) $(HANDOFF_VIEWS)
 	@stale=0; for pair in $(HANDOFF_ORDER); do \
@@ -161,11 +173,13 @@ handoff:
 	done; exit $$stale
 	$(MAKE) --no-print-directory handoff-check
 
-handoff-check:
+handoff-check: $(HANDOFF_RELEASE_LEF)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_TOP)/minv.lef --lib-ss $(HANDOFF_TOP)/minv_SS.lib --lib-ff $(HANDOFF_TOP)/minv_FF.lib
+	@$(call same_lef,$(HANDOFF_TOP)/minv.lef)
 
 # A pin dropped from the abstract, a pin moved to another edge, and the slow
-# model given as the fast one, each of which the check must refuse
+# model given as the fast one, each of which the check must refuse, and the
+# moved pin, which the comparison with release 1.0 must refuse
 HANDOFF_BAD = $(HANDOFF_OUT)/bad
 handoff-bad: CHECKS = $(HANDOFF_BAD)
 handoff-bad:
@@ -183,3 +197,4 @@ handoff-bad:
 	  --lib-ss $(HANDOFF_TOP)/minv_SS.lib --lib-ff $(HANDOFF_TOP)/minv_FF.lib,$(HANDOFF_BAD)/moved_pin.out,FAIL pin inv_tvalid: on the west edge)
 	$(call expect_fail,$(HANDOFF_CHECK) --lef $(HANDOFF_TOP)/minv.lef \
 	  --lib-ss $(HANDOFF_TOP)/minv_SS.lib --lib-ff $(HANDOFF_TOP)/minv_SS.lib,$(HANDOFF_BAD)/slow_as_fast.out,FAIL liberty FF)
+	$(call expect_fail,$(call same_lef,$(HANDOFF_BAD)/moved_pin.lef),$(HANDOFF_BAD)/moved_lef.out,FAIL lef)

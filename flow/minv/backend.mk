@@ -169,5 +169,5 @@ flat-timing-bad:
 # The routed DEF with its cells coloured by unit, tiles and SRAMs as labelled
 # blocks, in runs/ for the README
 .PHONY: picture-top
-picture-top: $(TOP)/gds.done
-	$(PYTHON) scripts/top_picture.py $(TOP_RESULTS)/6_final.def runs/top_routed_units.png $(TOP_LEFS)
+picture-top: $(ECO1)/gds.done
+	$(PYTHON) scripts/top_picture.py $(SIGNED_RESULTS)/6_final.def runs/top_routed_units.png $(TOP_LEFS)
