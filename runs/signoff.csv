@@ -15,6 +15,22 @@ minv,setup_slack_ns,0.077587
 minv,synth_cells,36790
 minv,timed_endpoints,55438
 minv,wire_length_um,648044
+minv_eco1,bench_interval_cycles,128
+minv_eco1,bench_lanes,1
+minv_eco1,cell_area_um2,9411.96
+minv_eco1,core_area_um2,87129
+minv_eco1,die_area_um2,88810.6
+minv_eco1,excepted_endpoints,840
+minv_eco1,exceptions,10
+minv_eco1,hold_slack_ns,0.005558
+minv_eco1,interval_lanes,128
+minv_eco1,max_delays_ns,1.017
+minv_eco1,period_ns,1.017
+minv_eco1,power_mw,163.201
+minv_eco1,setup_slack_ns,0.077578
+minv_eco1,synth_cells,36928
+minv_eco1,timed_endpoints,55438
+minv_eco1,wire_length_um,648284
 minv_tile,bench_interval_cycles,128
 minv_tile,bench_lanes,1
 minv_tile,cell_area_um2,4222.13
