@@ -293,7 +293,7 @@ include flow/minv_eco1/bench.mk
 
 # The top that is signed off and handed off: ECO 1 on release 1.0's layout
 SIGNED_RESULTS := $(ECO1_RESULTS)
-SIGNED_SIGNOFF := $(SIGNOFF_OUT)/minv_eco1
+SIGNED_SIGNOFF  = $(SIGNOFF_OUT)/minv_eco1
 SIGNED_NETLIST := $(ECO1)/synth/minv.v
 
 # Equivalence of the tile's placed netlist with its RTL
