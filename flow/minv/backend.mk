@@ -161,13 +161,3 @@ flat-timing-bad:
 	(cat $(TOP_SDC); echo 'set_clock_uncertainty -hold 100 [get_clocks clk]') > $(CHECKS)/wide_hold.sdc
 	$(call expect_fail,FLAT_MODE=func FLAT_CORNER=FF $(FLAT_SETTINGS) FLAT_SDC=$(CHECKS)/wide_hold.sdc FLAT_OUT=$(CHECKS)/flat_bad \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit scripts/flat_timing.tcl,$(CHECKS)/flat_bad.log,FAIL hold)
-
-# ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-
-# The routed DEF with its cells coloured by unit, tiles and SRAMs as labelled
-# blocks, in runs/ for the README
-.PHONY: picture-top
-picture-top: $(ECO1)/gds.done
-	$(PYTHON) scripts/top_picture.py $(SIGNED_RESULTS)/6_final.def runs/top_routed_units.png $(TOP_LEFS)

@@ -106,3 +106,13 @@ $(ECO1)/gds.done: $(ECO1)/final.done
 .PHONY: signoff-eco1
 signoff-eco1: $(ECO1)/gds.done $(TILE_VIEWS)/views.done
 	signoff run signoff/minv_eco1.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/minv_eco1
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The routed DEF with its cells coloured by unit, tiles and SRAMs as labelled
+# blocks, in runs/ for the README
+.PHONY: picture-top
+picture-top: $(ECO1)/gds.done
+	$(PYTHON) scripts/top_picture.py $(ECO1_RESULTS)/6_final.def runs/top_routed_units.png $(TOP_LEFS)
