@@ -20,6 +20,14 @@ the SRAM's typical-only timing view or on the tile's abstract is marked
 from a clean checkout, with routed netlists identical to run 21's, and gives
 the power and drop.
 
+Release 1.1 (run 24, commit 2816440) is release 1.0 with ECO 1, which makes
+ENABLE reset to 0 (Lethem-MINV Interface, section 8). The ECO added 13 cells
+to the top's register block and removed 2, moved no cell and left the tiles,
+the SRAMs, the pins, the outline and the clock tree as they were. The top's
+abstract is the same file as release 1.0's, and sign-off read the same
+slack, power and drop to the figures given here (record ECO 1, section 3).
+The views of ``make handoff`` now come from the ECO's database.
+
 2. Views
 ========
 
@@ -443,4 +451,6 @@ run 21 the top's full sign-off failed only on those stale rows, on mutants
 running and passed when run alone (Closure: barred cells and clean rebuild,
 section 2). The release run (run 22, commit 8663df4) gave SIGNOFF PASS at both levels
 with the release bars, and every own check of ``make signoff`` passed
-(Release 1.0, section 2).
+(Release 1.0, section 2). The release run of release 1.1 (run 24, commit 2816440)
+gave SIGNOFF PASS for ``minv_tile`` and ``minv_eco1`` with the release bars,
+and every own check passed on the ECO's database (ECO 1, section 6).

@@ -94,18 +94,18 @@ Sign-off's slack of the top before the ECO (release 1.0's routed top,
 rebuilt in this run and timed with ``--only slack``) and after it (run 23)
 is listed below, in ps.
 
-=============== ========== ========= ======================================
-Check           Release 1.0 ECO 1    Worst path after the ECO
-=============== ========== ========= ======================================
-func setup SS   +77.6      +77.6     ``inv_tready`` into the streamer
-func hold SS    +7.2       +7.2      a collector scan hop
-func setup FF   +280.2     +280.3    ``inv_tready`` into the streamer
-func hold FF    +5.6       +5.6      a collector scan hop
-shift setup SS  +174.0     +174.0    status crossing into ``pivot_count``
-shift hold SS   +7.2       +7.2      a collector scan hop
-shift setup FF  +566.5     +566.5    status crossing into ``pivot_count``
-shift hold FF   +5.6       +5.6      a collector scan hop
-=============== ========== ========= ======================================
+=============== =========== ========= ======================================
+Check           Release 1.0 ECO 1     Worst path after the ECO
+=============== =========== ========= ======================================
+func setup SS   +77.6       +77.6     ``inv_tready`` into the streamer
+func hold SS    +7.2        +7.2      a collector scan hop
+func setup FF   +280.2      +280.3    ``inv_tready`` into the streamer
+func hold FF    +5.6        +5.6      a collector scan hop
+shift setup SS  +174.0      +174.0    status crossing into ``pivot_count``
+shift hold SS   +7.2        +7.2      a collector scan hop
+shift setup FF  +566.5      +566.5    status crossing into ``pivot_count``
+shift hold FF   +5.6        +5.6      a collector scan hop
+=============== =========== ========= ======================================
 
 The ECO's own end, ``u_regs.enable`` at its data input, holds by +6.0 ps at
 FF in sign-off's report (the stage's own timing read +9.2 ps), with the
@@ -153,3 +153,53 @@ maps the patched RTL afresh.
   end. Sign-off reads +6.0 ps there, so the stage's timing is 3.2 ps
   optimistic on this path.
 * No picture of the ECO's region is committed.
+
+6 Release 1.1
+=============
+
+Release 1.1 is commit 2816440, run 24 of the run table. It was built from a
+clean clone of that commit, placed beside the locked files so that the
+command's lock check ran, with an empty build folder, on 8 threads:
+
+::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+``make signoff`` rebuilt the tile, release 1.0's top and ECO 1 on it, ran the
+command at ``minv_tile`` and at ``minv_eco1`` with the release bars, and then
+the project's own checks on the ECO's database. The ECO's final DEF is
+byte for byte that of run 23. The sign-off took 56 minutes and the views 2
+more. The verdict lines are given below.
+
+::
+
+    SIGNOFF PASS minv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  mutants      2 of 2 items passed, 1699 s
+    PASS  drc          3 of 3 items passed, 1880 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+    PASS scan-shift: 36 of 36 chains shift through the routed top, 4 of 4 through the routed tile
+    PASS fourstate: 650 core and 162 register checks, 9 output beats, control outputs unknown: none
+    PASS flat-timing: setup +34.3 ps, hold +5.6 ps, chain hold +64.5 ps, 4 of 4 runs (func and shift at SS and FF)
+    PASS slvt: tile 11.5%, top 8.0% of the cells (at most 28%)
+    PASS slices: 2838 of 2838 listed fixed at their sites, 2838 sliced in the layout
+    PASS floorplan: tile utilization 60.5%, 0 barred cells, chains 1234 1234 1234 1235; top utilization 41.5%, 0 barred cells, chains 3222 3223 3222 3223
+    PASS drop: VDD 0.66 + 1.10 = 1.76%, VSS 0.66 + 1.33 = 1.99% (tile + top, at most 3.0%)
+    PASS clock: step between neighbouring tiles 20.5/14.0 ps at SS/FF (at most 30), insertion top 408.6/228.8 ps, tile 195.0/114.8 ps, tile skew 18.7/15.2 ps
+    signoff-checks: 8 passed, 0 failed
+
+    handoff: 26 of 26 views written
+    check_handoff: passed
+    PASS lef: build/handoff/minv/minv.lef equals release 1.0's abstract
+
+No item stands open in ``signoff/pending``. The estimates of release 1.0
+stand: the SRAM paths, the top's power (163.2 mW) and its drop rest on the
+SRAM's typical-only view and on 3 mW for each SRAM.

@@ -46,6 +46,9 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 21  closure           top    49cd6f5 sign-off         +77.6    0          +5.6   --        0     88,811
 22  release           tile   49cd6f5 sign-off         +34.4    0          +9.8   --        0     7,356
 22  release           top    49cd6f5 sign-off         +77.6    0          +5.6   --        0     88,811
+23  eco1              top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
+24  eco1              tile   49cd6f5 sign-off         +34.4    0          +9.8   --        0     7,356
+24  eco1              top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -66,6 +69,12 @@ the tile signs off, and the top fails only on stale pending rows, open
 mutants and a levels check that overlapped the tile's run. Run 22 is
 release 1.0: both levels from a clean checkout of commit 8663df4 through
 ``make signoff`` with the release bars, SIGNOFF PASS at both.
+Run 23 is ECO 1 (CONTROL.ENABLE resets to 0) on a rebuild of release 1.0's
+routed top, whose RTL column names the patch; it decided the ECO's stage and
+bounds and passed the sign-off of ``minv_eco1``. Run 24 is release 1.1: the
+tile, release 1.0's top and ECO 1 from a clean checkout of commit 2816440
+through ``make signoff`` with the release bars, SIGNOFF PASS for
+``minv_tile`` and ``minv_eco1`` (record "ECO 1").
 
 Two records stand beside the table, since their runs judge the RTL and the
 testbench rather than a layout: "Top synthesis by unit" (the frozen RTL's top

@@ -11,9 +11,16 @@ It is a two-level hard macro in ASAP7 at 983.04 MHz (1.017 ns): the top
 has one multiply-accumulate lane (`LANES` = 1, chosen at the first
 synthesis), so the engine accepts one matrix every 128 cycles.
 
+Release 1.1 is release 1.0 with ECO 1, the first change to the released
+block: CONTROL.ENABLE resets to 0, so that no tone is processed after a
+register reset until the terms have been written and ENABLE set. The change
+is a patch in `eco/eco1`, made as a functional ECO on release 1.0's routed
+top. The tiles, the SRAM row, the pins, the outline, the clock tree and the
+placement of every other cell stay as they were.
+
 ![Routed top, standard cells coloured by unit](runs/top_routed_units.png)
 
-The routed top of run 21, drawn by `make picture-top`. The eight tiles stand
+The routed top of ECO 1 (run 23), drawn by `make picture-top`. The eight tiles stand
 in a row under the band of top logic and the SRAM row, with the input SRAMs
 (IN0 to IN3) and the output SRAMs (OUT0 to OUT3). Each standard cell is
 coloured by the unit that its instance name starts with, and BANKS marks the
@@ -24,55 +31,71 @@ its run record (`runs/tile_routed.rst`).
 ## Targets
 
 The table sets every target of the specification against its measured
-figure. Unless a row says otherwise, the figures come from run 22, release
-1.0 at commit 8663df4 (record `runs/release.rst`): both levels built from a
-clean checkout of the RTL frozen at 49cd6f5, the sign-off command's full run
-at each level with the release bars, and the project's own checks. Its
-routed netlists are identical to those of run 21 (commit ac6cc9f, record
-`runs/closure.rst`). Figures that rest on
-the SRAM's typical-only view or on the tile's abstract are marked as
-estimates.
+figure. Unless a row says otherwise, the figures come from run 24, release
+1.1 at commit 2816440 (record `runs/eco1.rst`, section 6): the tile and
+release 1.0's top built from a clean checkout, ECO 1 on that top, the
+sign-off command's full run at `minv_tile` and `minv_eco1` with the release
+bars, and the project's own checks on the ECO's database. Its tile and
+release 1.0 top are identical to those of release 1.0 (run 22, commit
+8663df4, record `runs/release.rst`), and where the ECO moved no figure the
+value is release 1.0's. Figures that rest on the SRAM's typical-only view or
+on the tile's abstract are marked as estimates.
 
 | Target | Bar | Measured | Source |
 |---|---|---|---|
-| Core clock setup at SS, `func` | 0 ps | top +77.6 ps, tile +34.4 ps, flat +34.3 ps | run 22 |
-| Core clock hold at FF, `func` and `shift` | 0 ps | top +5.6 ps, tile +9.8 ps, flat +5.6 ps | run 22 |
-| Register clock (4.069 ns), setup at SS | 0 ps | +174.0 ps on the status crossing's bound, +706.7 ps from `reg_req` | run 22 |
-| Scan shift mode (100 MHz), setup at SS / hold at FF | 0 ps | top +174.0 / +5.6 ps, tile +5.71 ns / +9.8 ps | run 22 |
-| Throughput, interval x lanes | at most 128 | 128 x 1 = 128 cycles | run 22, workload run |
+| Core clock setup at SS, `func` | 0 ps | top +77.6 ps, tile +34.4 ps, flat +34.3 ps | run 24 |
+| Core clock hold at FF, `func` and `shift` | 0 ps | top +5.6 ps, tile +9.8 ps, flat +5.6 ps | run 24 |
+| Register clock (4.069 ns), setup at SS | 0 ps | +174.0 ps on the status crossing's bound, +706.7 ps from `reg_req` | run 24 |
+| Scan shift mode (100 MHz), setup at SS / hold at FF | 0 ps | top +174.0 / +5.6 ps, tile +5.71 ns / +9.8 ps | run 24 |
+| Throughput, interval x lanes | at most 128 | 128 x 1 = 128 cycles | run 24, workload run |
 | Diagonal path | at most 14 cycles | 13 to 14 cycles | unit chain test, CI at 6f904ae |
-| Cells, tile (logic, without buffers and ties) | at most 54,000 (planned 27,000) | 24,678 (28,144 placed) | run 22 |
-| Cells, top's own logic | at most 74,000 (planned 37,000) | 36,784 (65,269 placed) | run 22 |
-| Cells, all levels | about 230,000 | 234,208 logic cells (290,421 placed) | run 22 |
-| Gram input port budget, setup at SS / hold at FF | 0 ps | +79.8 / +19.0 ps in, +260.5 / +100.5 ps out | run 22 |
-| Inverse output port budget, setup at SS / hold at FF | 0 ps | +77.6 / +29.4 ps in, +170.1 / +75.8 ps out | run 22 |
-| Register port budget, setup at SS / hold at FF | 0 ps | +706.7 / +16.3 ps in, +1.69 ns / +22.0 ps out | run 22 |
-| SLVT share of the final netlist | at most 28% | tile 11.5%, top 8.0% | run 22 |
-| Static drop, tile share | at most 1.0% | VDD 0.66%, VSS 0.66% | run 22 |
-| Static drop, top share | at most 2.0% | VDD 1.10%, VSS 1.33% (estimate, 3 mW an SRAM) | run 22 |
-| Static drop, summed | at most 3.0% | VDD 1.76%, VSS 1.99% (estimate) | run 22 |
-| Tile outline | 56% utilization, 1.5:1, 10 um channels | 70.0 x 105.0 um, 60.5% placed, 10 um channels | run 22 |
-| Die areas | tile at most 7,360 um2, top at most 88,900 um2 | 7,356.1 um2, 88,810.6 um2 | run 22 |
-| Step of the tiles' clock arrivals | at most 30 ps | 20.5 ps at SS, 14.0 ps at FF | run 22, own clock report |
-| Bit-slice registers fixed at their sites | every one | 2,838 of 2,838, tile setup +34.4 ps with them | run 22 |
-| Routing layers and the M6 band | tile M2 to M6, top M1 to M7, a third of M6 free | no net above M6 (tile) or M7 (top); the M6 band's blockage in place (floorplan check) | run 22 |
-| Scan chains | 36, full scan | 36 of 36 shift through the routed netlists | run 22 |
-| Barred cells in the final netlists | none | 0 at both levels | run 22 |
-| Mutants, all / control logic | at least 26 of 30 / 70% | top 26 of 30 / 18 of 20, tile 27 of 30 | run 22 |
-| Coverage, lines / branches | sign-off's bars | top 99.5% / 99.0%, tile 98.6% / 98.6%, both pass | run 22 |
-| Sign-off verdict, release bars | SIGNOFF PASS | tile SIGNOFF PASS, top SIGNOFF PASS | run 22 |
+| Cells, tile (logic, without buffers and ties) | at most 54,000 (planned 27,000) | 24,678 (28,144 placed) | run 24 |
+| Cells, top's own logic | at most 74,000 (planned 37,000) | 36,922 in the patched synthesis (65,280 placed) | run 24 |
+| Cells, all levels | about 230,000 | 234,346 logic cells (290,432 placed) | run 24 |
+| Gram input port budget, setup at SS / hold at FF | 0 ps | +79.8 / +19.0 ps in, +260.5 / +100.5 ps out | run 24 |
+| Inverse output port budget, setup at SS / hold at FF | 0 ps | +77.6 / +29.4 ps in, +170.1 / +75.8 ps out | run 24 |
+| Register port budget, setup at SS / hold at FF | 0 ps | +706.7 / +16.3 ps in, +1.69 ns / +22.0 ps out | run 24 |
+| SLVT share of the final netlist | at most 28% | tile 11.5%, top 8.0% | run 24 |
+| Static drop, tile share | at most 1.0% | VDD 0.66%, VSS 0.66% | run 24 |
+| Static drop, top share | at most 2.0% | VDD 1.10%, VSS 1.33% (estimate, 3 mW an SRAM) | run 24 |
+| Static drop, summed | at most 3.0% | VDD 1.76%, VSS 1.99% (estimate) | run 24 |
+| Tile outline | 56% utilization, 1.5:1, 10 um channels | 70.0 x 105.0 um, 60.5% placed, 10 um channels | run 24 |
+| Die areas | tile at most 7,360 um2, top at most 88,900 um2 | 7,356.1 um2, 88,810.6 um2 | run 24 |
+| Step of the tiles' clock arrivals | at most 30 ps | 20.5 ps at SS, 14.0 ps at FF | run 24, own clock report |
+| Bit-slice registers fixed at their sites | every one | 2,838 of 2,838, tile setup +34.4 ps with them | run 24 |
+| Routing layers and the M6 band | tile M2 to M6, top M1 to M7, a third of M6 free | no net above M6 (tile) or M7 (top); the M6 band's blockage in place (floorplan check) | run 24 |
+| Scan chains | 36, full scan | 36 of 36 shift through the routed netlists | run 24 |
+| Barred cells in the final netlists | none | 0 at both levels | run 24 |
+| Mutants, all / control logic | at least 26 of 30 / 70% | top 26 of 30 / 18 of 20 (patched bench), tile 27 of 30 | run 24 |
+| Coverage, lines / branches | sign-off's bars | top 99.5% / 99.0%, tile 98.6% / 98.6%, both pass | run 24 |
+| ECO 1, cells added / removed / moved | at most 15 / 15 / 0 (record "ECO 1") | 13 / 2 / 0 | run 24 |
+| ECO 1, nets rerouted | at most 84 | 66 | run 24 |
+| ECO 1, hold of `u_regs.enable` at FF | 0 ps | +6.0 ps | run 24 |
+| ECO 1, top's abstract | equal to release 1.0's | equal (hand-off check) | run 24 |
+| Sign-off verdict, release bars | SIGNOFF PASS | tile SIGNOFF PASS, `minv_eco1` SIGNOFF PASS | run 24 |
 
 ## Status
 
-The RTL is frozen at commit 49cd6f5. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL and testbench are frozen at release 1.0 (RTL at commit 49cd6f5).
+Every later change is a patch under `eco/`, which make applies to a copy in
+the build folder, and is laid out as an ECO on release 1.0's routed top.
 
 Closed:
 
-* Both levels are signed off. Release 1.0 (run 22, commit 8663df4) ran
-  `make signoff` from a clean checkout with an empty build folder, with the
-  release bars: SIGNOFF PASS for `minv_tile` and for `minv`, and all eight
-  of the project's own checks passed.
+* Release 1.1 is signed off. Run 24 (commit 2816440) ran `make signoff`
+  from a clean checkout with an empty build folder, placed beside the locked
+  limits so that the lock check ran, with the release bars: SIGNOFF PASS for
+  `minv_tile` and for `minv_eco1`, and all eight of the project's own checks
+  passed on the ECO's database.
+* ECO 1 changed the top by 13 cells added (5 of the cone, 8 hold buffers)
+  and 2 removed, with no cell moved and 66 nets rerouted, within the bounds
+  derived from the patched synthesis. Equivalence proves the ECO's netlist
+  equal to the patched synthesis, slack is unchanged, and the top's abstract
+  equals release 1.0's (record `runs/eco1.rst`).
+* The patched testbench checks ENABLE after every kind of reset, and
+  `make eco1-bench-bad` shows those runs failing on release 1.0's RTL.
+* Release 1.0 (run 22, commit 8663df4) stays signed off: `make signoff-top`
+  still builds and signs off its top.
 * DRC at the top: no marker beyond the stock classes (the V4 and V6 spacing
   of run 19 are gone since run 20's abstract and cut pitch, confirmed by the
   command's full DRC in runs 21 and 22).
@@ -87,8 +110,8 @@ Closed:
 * The top is planned at 37,000 cells since its first synthesis (36,592).
 * `make handoff` builds every view of both levels from the release build,
   and the own view check passes.
-* CI is green: 13 of 13 steps in a clean clone at 6afa365, in 15.5
-  minutes.
+* CI is green: 15 of 15 steps in a clean clone at 24e0fe2, in 14 minutes;
+  later commits change only documents and records.
 
 Open:
 
@@ -98,8 +121,23 @@ Open:
   (163.2 mW) and its drop are estimates.
 * The reciprocal square root is accurate to about 17 bits; no run measures
   it.
+* Mutants 96 and 109 of the control logic survive the patched bench (18 of
+  20 caught, bar 70%): 96 needs a tone whose tile-0 result has a zero low
+  word, which no case holds, and 109 is likely equivalent, but its proof did
+  not finish.
+* The ECO stage's own timing read the ECO's hold end 3.2 ps better than
+  sign-off (+9.2 against +6.0 ps).
 
 ## Release
+
+Release 1.1 is commit 2816440. From a clean checkout of that commit with an
+empty build folder, placed beside the locked files, `make signoff THREADS=8
+SIGNOFF_ARGS=--release` rebuilt the tile, release 1.0's top and ECO 1, gave
+SIGNOFF PASS for `minv_tile` and SIGNOFF PASS for `minv_eco1`, and the own
+checks printed `signoff-checks: 8 passed, 0 failed`; `make handoff` then
+wrote 26 of 26 views from the ECO's database, and its check passed with the
+top's abstract equal to release 1.0's (record `runs/eco1.rst`, section 6).
+No item stands open in `signoff/pending`.
 
 Release 1.0 is commit 8663df4. From a clean checkout of that commit with an
 empty build folder, `make signoff THREADS=8 SIGNOFF_ARGS=--release` gave
@@ -116,17 +154,21 @@ make ci
 ```
 
 `make ci` runs the unit tests, the top testbench under sign-off (design,
-bench, coverage, mutants), synthesis and global placement of the tile with
+bench, coverage, mutants), the patched copy of ECO 1 under its own sign-off
+configuration (lock, design, bench) with the patched bench's bad input on
+release 1.0's RTL, synthesis and global placement of the tile with
 the project's own checks and their bad-input runs, the equivalence proof of
 the tile's placed netlist against its RTL, and the early sign-off of both
 levels. The simulations and the layout run side by side in two lanes that
 share at most eight threads. It prints one line per step and closes with
 `ci: N passed, N failed`.
-`make signoff` builds both levels to GDS, the top's ECO stage included, runs
-the sign-off command at both levels and then `make signoff-checks`, and fails
-at the end if any of them failed. `make signoff-checks` runs the project's own
-checks on an existing build and prints one verdict line for each: scan shift
-through all 36 chains of the routed netlists, the four-state reset run, flat
+`make signoff` builds the tile, release 1.0's top and ECO 1 on it to GDS,
+runs the sign-off command at `minv_tile` and `minv_eco1` and then `make
+signoff-checks`, and fails at the end if any of them failed. `make
+signoff-top` signs off release 1.0's top. `make signoff-checks` runs the
+project's own checks on an existing build, on the ECO's database for the
+top, and prints one verdict line for each: scan shift through all 36 chains
+of the routed netlists, the four-state reset run on the routed netlists, flat
 timing, the SLVT share of each level's final netlist, the bit-slice sites of
 the routed tile, the floorplan and scan check of both final databases (barred
 cells included), the static drop of each rail summed over both levels, and
@@ -152,6 +194,7 @@ The folders hold the following.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top testbench and the SRAM simulation model |
+| `eco/` | patches of each ECO to the RTL and testbench |
 | `model/` | bit-exact reference model and case generator |
 | `tests/` | generated cases, unit tests |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
