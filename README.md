@@ -98,7 +98,7 @@ Closed:
   still builds and signs off its top.
 * DRC at the top: no marker beyond the stock classes (the V4 and V6 spacing
   of run 19 are gone since run 20's abstract and cut pitch, confirmed by the
-  command's full DRC in runs 21 and 22).
+  command's full DRC in runs 21, 22 and 24).
 * Every digital port of the top has its buffer after every repair stage.
 * No barred cell stands in either level: the floorplan and post-placement
   repair stages apply the dont-use list (commits 3a61337, ac6cc9f), and the
@@ -121,8 +121,8 @@ Open:
   (163.2 mW) and its drop are estimates.
 * The reciprocal square root is accurate to about 17 bits; no run measures
   it.
-* Mutants 96 and 109 of the control logic survive the patched bench (18 of
-  20 caught, bar 70%): 96 needs a tone whose tile-0 result has a zero low
+* Mutants 96 and 109 of the control logic survive the patched bench, as
+  they did release 1.0's (18 of 20 caught, bar 70%): 96 needs a tone whose tile-0 result has a zero low
   word, which no case holds, and 109 is likely equivalent, but its proof did
   not finish.
 * The ECO stage's own timing read the ECO's hold end 3.2 ps better than
