@@ -30,6 +30,30 @@ endif
 
 TILE       := $(BUILD)/minv_tile$(VARIANT)
 TOP        := $(BUILD)/minv$(VARIANT)
+TILE_LEVEL := minv_tile
+TOP_LEVEL  := minv
+TILE_CONFIG := flow/minv_tile/config.mk
+TOP_CONFIG  := flow/minv/config.mk
+
+# DERIVATIVE=x2 builds the two-lane derivative (release 2.0) with the same
+# stages, from its own sources (flow/minv_x2/sources.mk), in the build
+# folders of its levels minv_x2_tile and minv_x2. make signoff-x2 and
+# make handoff-x2 call it.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),x2)
+VARIANT     := _x2
+RTL_FILES   := $(patsubst $(RTL_DIR)/%,$(BUILD)/minv_x2/src/rtl/%,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+TILE        := $(BUILD)/minv_x2_tile
+TOP         := $(BUILD)/minv_x2
+TILE_LEVEL  := minv_x2_tile
+TOP_LEVEL   := minv_x2
+TILE_CONFIG := flow/minv_x2_tile/config.mk
+TOP_CONFIG  := flow/minv_x2/config.mk
+TILE_BASE_FILES := flow/minv_tile/config.mk $(wildcard flow/minv_tile/*.tcl)
+TOP_BASE_FILES  := flow/minv/config.mk $(wildcard flow/minv/*.tcl)
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE=$(DERIVATIVE): only x2 is defined)
+endif
 TILE_SDC   := constraints/minv_tile.sdc
 TOP_SDC    := constraints/minv.sdc
 FLOW_FILES  = tools/tools.mk flow/common.mk $(wildcard flow/*.tcl)
@@ -46,6 +70,9 @@ FORCE:
 # $(call stamp,file list)
 stamp = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sources of the two-lane derivative
+include flow/minv_x2/sources.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,7 +99,9 @@ $(TOP)/synth/minv.v: $(TOP)/synth.stamp
 # Layout
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro views
+# $(1) design, $(2) build folder, $(3) netlist, $(4) constraints, $(5) macro
+# views, $(6) layout settings file, $(7) the files of the settings that it
+# includes (a derivative's)
 define layout_stages
 .PHONY: floorplan-$(1) gpl-$(1) place-$(1)
 floorplan-$(1): $(2)/floorplan.done
@@ -80,21 +109,21 @@ gpl-$(1):       $(2)/gpl.done
 place-$(1):     $(2)/place.done
 
 $(2)/floorplan.stamp: FORCE $(3) $(5)
-	$$(call stamp,$(3) $(4) $(5) flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(FLOW_FILES))
+	$$(call stamp,$(3) $(4) $(5) $(6) $(wildcard $(dir $(6))*.tcl) $(FLOW_FILES) $(7))
 
 $(2)/floorplan.done: $(2)/floorplan.stamp
 	rm -rf $(2)/orfs
-	$$(call layout,flow/$(1)/config.mk,$(2)/orfs,$(3),do-yosys do-1_synth do-floorplan,$(LAYOUT_SETTINGS))
+	$$(call layout,$(6),$(2)/orfs,$(3),do-yosys do-1_synth do-floorplan,$(LAYOUT_SETTINGS))
 	touch $$@
 
 $(2)/gpl.done: $(2)/floorplan.done
-	$$(call layout,flow/$(1)/config.mk,$(2)/orfs,$(3),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LAYOUT_SETTINGS))
+	$$(call layout,$(6),$(2)/orfs,$(3),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LAYOUT_SETTINGS))
 	touch $$@
 
 # Timing is repaired once more after detailed placement, and that database
 # stands as the placed one.
 $(2)/place.done: $(2)/gpl.done
-	$$(call layout,flow/$(1)/config.mk,$(2)/orfs,$(3),do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing,$(LAYOUT_SETTINGS))
+	$$(call layout,$(6),$(2)/orfs,$(3),do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing,$(LAYOUT_SETTINGS))
 	cp $(2)/orfs/results/asap7/$(1)/base/3_6_place_repair_timing.odb $(2)/orfs/results/asap7/$(1)/base/3_place.odb
 	touch $$@
 
@@ -138,8 +167,8 @@ $(TILE_VIEWS)/views.done: $(TILE)/place.done flow/minv_tile/views.tcl tools/tile
 
 $(TILE_VIEW_FILES): $(TILE_VIEWS)/views.done
 
-$(eval $(call layout_stages,minv_tile,$(TILE),$(TILE)/synth/minv_tile.v,$(TILE_SDC)))
-$(eval $(call layout_stages,minv,$(TOP),$(TOP)/synth/minv.v,$(TOP_SDC),$(TILE_VIEW_FILES)))
+$(eval $(call layout_stages,minv_tile,$(TILE),$(TILE)/synth/minv_tile.v,$(TILE_SDC),,$(TILE_CONFIG),$(TILE_BASE_FILES)))
+$(eval $(call layout_stages,minv,$(TOP),$(TOP)/synth/minv.v,$(TOP_SDC),$(TILE_VIEW_FILES),$(TOP_CONFIG),$(TOP_BASE_FILES)))
 
 .PHONY: floorplan-tile gpl-tile place-tile floorplan-top gpl-top place-top
 floorplan-tile: floorplan-minv_tile
@@ -174,12 +203,16 @@ expect_fail = @mkdir -p $(CHECKS); if ( $(1) ) > $(2) 2>&1; then \
 	echo "$@: the bad input failed for another reason, see $(2)" >&2; exit 1; \
 	else echo "$@: the bad input failed with: $(3)"; fi
 
+# A derivative's levels are checked as the design they derive from, against
+# their own limits and with their own settings added.
+CHECK_FLOW_TILE = $(if $(DERIVATIVE),CHECK_FLOW_CONFIG=$(TILE_CONFIG))
+CHECK_FLOW_TOP  = $(if $(DERIVATIVE),CHECK_FLOW_CONFIG=$(TOP_CONFIG))
 TILE_FLOORPLAN_SETTINGS = CHECK_LEVEL=minv_tile CHECK_NETLIST=$(TILE)/synth/minv_tile.v \
-	CHECK_LIMITS=signoff/minv_tile.limits.toml
+	CHECK_LIMITS=signoff/$(TILE_LEVEL).limits.toml $(CHECK_FLOW_TILE)
 TOP_FLOORPLAN_SETTINGS  = CHECK_LEVEL=minv CHECK_NETLIST=$(TOP)/synth/minv.v \
-	CHECK_LIMITS=signoff/minv.limits.toml
+	CHECK_LIMITS=signoff/$(TOP_LEVEL).limits.toml $(CHECK_FLOW_TOP)
 SIGNED_FLOORPLAN_SETTINGS = CHECK_LEVEL=minv CHECK_NETLIST=$(SIGNED_NETLIST) \
-	CHECK_LIMITS=signoff/minv.limits.toml
+	CHECK_LIMITS=signoff/$(TOP_LEVEL).limits.toml $(CHECK_FLOW_TOP)
 
 .PHONY: checks checks-bad check-slvt-tile check-outline-tile check-floorplan-tile check-placed-tile
 .PHONY: check-slvt-tile-bad check-outline-tile-bad check-floorplan-tile-bad check-barred-tile-bad
@@ -291,19 +324,26 @@ include flow/minv/backend.mk
 include flow/minv_eco1/eco.mk
 include flow/minv_eco1/bench.mk
 
-# The top that is signed off and handed off: ECO 1 on release 1.0's layout
+# The top that is signed off and handed off: ECO 1 on release 1.0's layout,
+# or the derivative's own top
+ifeq ($(DERIVATIVE),)
 SIGNED_RESULTS := $(ECO1_RESULTS)
 SIGNED_SIGNOFF  = $(SIGNOFF_OUT)/minv_eco1
 SIGNED_NETLIST := $(ECO1)/synth/minv.v
+else
+SIGNED_RESULTS := $(TOP_RESULTS)
+SIGNED_SIGNOFF  = $(SIGNOFF_OUT)/$(TOP_LEVEL)
+SIGNED_NETLIST := $(TOP_NETLIST)
+endif
 
 # Equivalence of the tile's placed netlist with its RTL
 -include tools/equivalence.mk
 
 # Scan shift through the routed netlists, and the four-state reset run
-SCAN_BUILD        := $(abspath $(BUILD))/scan_sim
+SCAN_BUILD        := $(abspath $(BUILD))/scan_sim$(VARIANT)
 SCAN_TILE_RESULTS := $(abspath $(TILE_RESULTS))
 SCAN_TOP_RESULTS  := $(abspath $(SIGNED_RESULTS))
-FOURSTATE_BUILD   := $(abspath $(BUILD))/fourstate
+FOURSTATE_BUILD   := $(abspath $(BUILD))/fourstate$(VARIANT)
 include tools/scan_shift.mk
 include tools/fourstate_run.mk
 
@@ -338,10 +378,35 @@ signoff:
 	grep -h '^SIGNOFF ' $(SIGNOFF_CHECKS_OUT)/signoff_tile.log $(SIGNOFF_CHECKS_OUT)/signoff_eco1.log; \
 	exit $$status
 
+# The two-lane derivative (release 2.0): its tile and top from their own
+# synthesis, the command at minv_x2_tile and then at minv_x2, whose levels
+# check reads the tile's run, and the project's checks on its databases.
+# Release 1.1's targets above are not changed by it.
+.PHONY: signoff-x2 signoff-build-x2 handoff-x2
+ifeq ($(DERIVATIVE),)
+signoff-x2 signoff-build-x2 handoff-x2:
+	$(MAKE) --no-print-directory DERIVATIVE=x2 $@
+else
+signoff-build-x2: $(TILE)/gds.done $(TILE_VIEWS)/views.done $(TOP)/eco.done $(TOP)/gds.done $(TOP)/clock_report.txt
+
+signoff-x2:
+	$(MAKE) signoff-build-x2
+	@mkdir -p $(SIGNOFF_CHECKS_OUT); status=0; \
+	for level in tile top; do \
+	  $(MAKE) --no-print-directory signoff-$$level 2>&1 | tee $(SIGNOFF_CHECKS_OUT)/signoff_$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS_OUT)/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_CHECKS_OUT)/signoff_tile.log $(SIGNOFF_CHECKS_OUT)/signoff_top.log; \
+	exit $$status
+
+handoff-x2: handoff
+endif
+
 # The project's checks read the results of a build and build nothing, so they
 # can run on an existing build. Each prints one verdict line, and its logs go
 # to SIGNOFF_CHECKS_OUT.
-SIGNOFF_CHECKS_OUT = $(BUILD)/signoff_checks
+SIGNOFF_CHECKS_OUT = $(BUILD)/signoff_checks$(VARIANT)
 SIGNOFF_CHECKS     = final-scan final-fourstate final-flat-timing final-slvt final-slices \
                      final-floorplan final-drop final-clock
 
@@ -398,7 +463,7 @@ final-slvt:
 
 final-slices:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
-	@( CHECK_SITES=$(SLICE_SITES) $(call check_tcl,scripts/check_slices.tcl,$(TILE_RESULTS)/6_final.def,$(SIGNOFF_CHECKS_OUT)/slices.log) ) > /dev/null; status=$$?; \
+	@( CHECK_SITES=$(SLICE_SITES) $(CHECK_SLICES_X2) $(call check_tcl,scripts/check_slices.tcl,$(TILE_RESULTS)/6_final.def,$(SIGNOFF_CHECKS_OUT)/slices.log) ) > /dev/null; status=$$?; \
 	figure=$$($(call check_summary,$(SIGNOFF_CHECKS_OUT)/slices.log,s/^Slice registers: //p)); \
 	$(call verdict,slices,$$status,$$figure)
 

@@ -4,11 +4,11 @@
 
 # Nothing here starts a layout stage or a sign-off. No target has a
 # prerequisite on the build's stamps, and a missing input stops the run.
-HANDOFF_OUT      ?= $(BUILD)/handoff
+HANDOFF_OUT      ?= $(BUILD)/handoff$(VARIANT)
 HANDOFF_JOBS     ?= 4
 HANDOFF_LOGS      = $(HANDOFF_OUT)/logs
 TOP_SIGNOFF_DIR   = $(SIGNED_SIGNOFF)
-TILE_SIGNOFF_DIR  = $(SIGNOFF_OUT)/minv_tile
+TILE_SIGNOFF_DIR  = $(SIGNOFF_OUT)/$(TILE_LEVEL)
 
 # The reports are timed by OpenROAD, which gave sign-off's slack on the
 # paths compared (37.50 ps on the feeder's worst, as sign-off). The router's
@@ -173,9 +173,16 @@ handoff:
 	done; exit $$stale
 	$(MAKE) --no-print-directory handoff-check
 
+# A derivative has an outline of its own, so only release 1.x's abstract is
+# held to release 1.0's.
+ifeq ($(DERIVATIVE),)
 handoff-check: $(HANDOFF_RELEASE_LEF)
 	$(HANDOFF_CHECK) --lef $(HANDOFF_TOP)/minv.lef --lib-ss $(HANDOFF_TOP)/minv_SS.lib --lib-ff $(HANDOFF_TOP)/minv_FF.lib
 	@$(call same_lef,$(HANDOFF_TOP)/minv.lef)
+else
+handoff-check:
+	$(HANDOFF_CHECK) --lef $(HANDOFF_TOP)/minv.lef --lib-ss $(HANDOFF_TOP)/minv_SS.lib --lib-ff $(HANDOFF_TOP)/minv_FF.lib
+endif
 
 # A pin dropped from the abstract, a pin moved to another edge, and the slow
 # model given as the fast one, each of which the check must refuse, and the

@@ -38,7 +38,12 @@ proc flow_settings {files} {
     return $settings
 }
 set flow_dir [file join [file dirname [info script]] .. flow]
-set settings [flow_settings [list $flow_dir/common.mk $flow_dir/$level/config.mk]]
+set setting_files [list $flow_dir/common.mk $flow_dir/$level/config.mk]
+# CHECK_FLOW_CONFIG adds a derivative's settings, which include the level's.
+if {[info exists ::env(CHECK_FLOW_CONFIG)] && $::env(CHECK_FLOW_CONFIG) ne ""} {
+    lappend setting_files $::env(CHECK_FLOW_CONFIG)
+}
+set settings [flow_settings $setting_files]
 proc setting {name} {
     upvar settings settings
     if {![dict exists $settings $name]} { fail "setting $name is missing"; return "" }

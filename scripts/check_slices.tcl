@@ -3,7 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load_design.tcl]
-source [file join [file dirname [info script]] .. flow minv_tile slice_groups.tcl]
+# CHECK_SLICE_GROUPS names another list of stages (the two-lane derivative's).
+if {[info exists ::env(CHECK_SLICE_GROUPS)]} {
+    source $::env(CHECK_SLICE_GROUPS)
+} else {
+    source [file join [file dirname [info script]] .. flow minv_tile slice_groups.tcl]
+}
 
 load_checked_design
 set block [ord::get_db_block]

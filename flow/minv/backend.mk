@@ -5,7 +5,7 @@
 TOP_RESULTS    := $(TOP)/orfs/results/asap7/minv/base
 TOP_LOGS       := $(TOP)/orfs/logs/asap7/minv/base
 TOP_NETLIST    := $(TOP)/synth/minv.v
-TOP_FLOW_FILES  = flow/minv/config.mk $(FLOW_FILES) $(TOP_SDC)
+TOP_FLOW_FILES  = $(TOP_CONFIG) $(TOP_BASE_FILES) $(FLOW_FILES) $(TOP_SDC)
 
 # The tile's GDS is named by the tile's own make include where it sets one.
 TILE_GDS       ?= $(TILE)/orfs/results/asap7/minv_tile/base/6_final.gds
@@ -21,7 +21,7 @@ $(TOP_SRAM_LEF): scripts/sram_lef.py $(KIT_DIR)/lef/fakeram_256x64.lef
 $(TOP)/floorplan.stamp: $(TOP_SRAM_LEF)
 
 # $(call top_stage,flow targets)
-top_stage = $(call layout,flow/minv/config.mk,$(TOP)/orfs,$(TOP_NETLIST),$(1),$(TOP_SETTINGS))
+top_stage = $(call layout,$(TOP_CONFIG),$(TOP)/orfs,$(TOP_NETLIST),$(1),$(TOP_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -133,12 +133,12 @@ $(TOP)/gds.done: $(TOP)/gds.stamp
 
 .PHONY: signoff-top flat-timing
 signoff-top: $(TOP)/gds.done $(TOP)/clock_report.txt
-	signoff run signoff/minv.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/minv
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)
 
 # Flat timing of both levels, from the netlists and parasitics that sign-off
 # wrote at each level, for every mode at the slow and the fast corner
-TILE_SIGNOFF  = $(SIGNOFF_OUT)/minv_tile
-FLAT_OUT      = $(BUILD)/flat_timing
+TILE_SIGNOFF  = $(SIGNOFF_OUT)/$(TILE_LEVEL)
+FLAT_OUT      = $(BUILD)/flat_timing$(VARIANT)
 FLAT_SETTINGS = FLAT_LIBS_SS='$(SLOW_LIBS) $(SRAM_LIB)' FLAT_LIBS_FF='$(FAST_LIBS) $(SRAM_LIB)' \
 	FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v FLAT_TOP_NETLIST=$(SIGNED_SIGNOFF)/layout/final.v \
 	FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics FLAT_TOP_SPEF=$(SIGNED_SIGNOFF)/parasitics \

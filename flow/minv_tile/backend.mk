@@ -3,7 +3,6 @@
 # ============================================================================
 
 TILE_RESULTS  := $(TILE)/orfs/results/asap7/minv_tile/base
-TILE_CONFIG   := flow/minv_tile/config.mk
 TILE_STAGES   := flow/minv_tile/backend/stages.mk
 TYPICAL_LIBS  := $(call kit_libs,TT)
 
@@ -73,10 +72,12 @@ $(TILE_VIEWS)/views.done: $(TILE_VIEWS)/routed.stamp $(TILE_VIEWS)/typical.done
 # ----------------------------------------------------------------------------
 
 SLICE_SITES := $(TILE_RESULTS)/slice_sites.tsv
+# The derivative's tile has stages of its own
+CHECK_SLICES_X2 = $(if $(DERIVATIVE),CHECK_SLICE_GROUPS=flow/minv_x2_tile/slice_groups.tcl)
 
 check-slices-tile: $(TILE)/gds.done
 	@mkdir -p $(CHECKS)
-	CHECK_SITES=$(SLICE_SITES) $(call check_tcl,scripts/check_slices.tcl,$(TILE_RESULTS)/6_final.def,$(CHECKS)/slices_tile.log)
+	CHECK_SITES=$(SLICE_SITES) $(CHECK_SLICES_X2) $(call check_tcl,scripts/check_slices.tcl,$(TILE_RESULTS)/6_final.def,$(CHECKS)/slices_tile.log)
 	@tail -2 $(CHECKS)/slices_tile.log
 
 # One sliced register left movable and shifted by a site
@@ -85,7 +86,7 @@ check-slices-tile-bad: $(TILE)/gds.done
 	awk -v name="$$(awk -F'\t' 'NR == 2 { print $$4 }' $(SLICE_SITES))" \
 	  'index($$0, "- " name " ") { hit = 1 } hit && /\+ FIXED/ { sub(/\+ FIXED \( [0-9]+/, "+ PLACED ( 9999"); hit = 0 } { print }' \
 	  $(TILE_RESULTS)/6_final.def > $(CHECKS)/loose_slice.def
-	$(call expect_fail,CHECK_SITES=$(SLICE_SITES) $(call check_tcl,scripts/check_slices.tcl,$(CHECKS)/loose_slice.def,$(CHECKS)/slices_bad.log),$(CHECKS)/slices_bad.out,FAIL status,$(CHECKS)/slices_bad.log)
+	$(call expect_fail,CHECK_SITES=$(SLICE_SITES) $(CHECK_SLICES_X2) $(call check_tcl,scripts/check_slices.tcl,$(CHECKS)/loose_slice.def,$(CHECKS)/slices_bad.log),$(CHECKS)/slices_bad.out,FAIL status,$(CHECKS)/slices_bad.log)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -95,4 +96,4 @@ check-slices-tile-bad: $(TILE)/gds.done
 SIGNOFF_ARGS ?=
 
 signoff-tile: $(TILE)/gds.done $(TILE_VIEWS)/views.done
-	signoff run signoff/minv_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/minv_tile
+	signoff run signoff/$(TILE_LEVEL).toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TILE_LEVEL)

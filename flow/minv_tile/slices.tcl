@@ -2,7 +2,12 @@
 # slices.tcl : bit-slice columns of the datapath registers
 # ============================================================================
 
-source $::env(MINV_FLOW)/minv_tile/slice_groups.tcl
+# SLICE_GROUPS names another list of stages (the two-lane derivative's).
+if {[info exists ::env(SLICE_GROUPS)]} {
+    source $::env(SLICE_GROUPS)
+} else {
+    source $::env(MINV_FLOW)/minv_tile/slice_groups.tcl
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -85,7 +90,8 @@ proc free_x {occupied y x width site low high} {
 # slice_rows_per_column of them in one band, so that every band keeps rows
 # for the logic beside its registers. The stages share the core width out
 # in equal gaps, in data-flow order.
-set slice_rows_per_column 4
+# SLICE_ROWS_PER_COLUMN sets another depth where the bands hold more rows.
+set slice_rows_per_column [expr {[info exists ::env(SLICE_ROWS_PER_COLUMN)] ? $::env(SLICE_ROWS_PER_COLUMN) : 4}]
 set sliced [slice_registers $block $slice_stages $slice_min_width]
 
 set register_width 0
