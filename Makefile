@@ -323,6 +323,7 @@ include flow/minv_tile/backend.mk
 include flow/minv/backend.mk
 include flow/minv_eco1/eco.mk
 include flow/minv_eco1/bench.mk
+include flow/minv_x2/bench.mk
 
 # The top that is signed off and handed off: ECO 1 on release 1.0's layout,
 # or the derivative's own top
@@ -522,15 +523,17 @@ clean:
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
-# Two lanes side by side: the simulations, and the layout with the checks that
-# read it. Every step of the layout lane waits for the one before.
+# Three lanes side by side: release 1.1's simulations, its layout with the
+# checks that read it, and the two-lane derivative's bench, bad inputs and
+# early sign-off. Every step of a lane waits for the one before.
 .PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-eco1-bench ci-early-tile ci-early-top
 CI_SIMULATION := ci-bench ci-eco1-bench eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top
-CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT)
+CI_X2         := ci-x2-bench x2-unit x2-smoke x2-assert-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
+CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT) $(CI_X2)
 
 ci:
-	scripts/ci.sh '$(CI_SIMULATION)' '$(CI_LAYOUT)'
+	scripts/ci.sh '$(CI_SIMULATION)' '$(CI_LAYOUT)' '$(CI_X2)'
 
 ci-unit-tile:
 	$(MAKE) -C tests/unit
@@ -551,10 +554,16 @@ ci-eco1-bench: $(ECO1)/src.done
 	signoff run signoff/minv_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1_bench
 
 ci-early-tile: $(TILE)/gpl.def
-	signoff run signoff/minv_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile
+	signoff run signoff/$(TILE_LEVEL).toml -j $(SIGNOFF_JOBS) --early $(TILE)/gpl.def --out $(SIGNOFF_OUT)/ci_early_tile$(VARIANT)
 
 ci-early-top: $(TOP)/synth/minv.v $(TILE_VIEWS)/minv_tile.lef
-	signoff run signoff/minv.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/minv.v --out $(SIGNOFF_OUT)/ci_early_top
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth/minv.v --out $(SIGNOFF_OUT)/ci_early_top$(VARIANT)
+
+# The derivative's levels, on its placed tile and its synthesized top, which
+# reads the routed tile's views
+.PHONY: ci-early-x2-tile ci-early-x2-top
+ci-early-x2-tile ci-early-x2-top:
+	$(MAKE) --no-print-directory DERIVATIVE=x2 $(subst -x2,,$@)
 
 # Views of both levels for chip integration
 include flow/handoff.mk

@@ -10,11 +10,12 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 
 # Each argument is a lane, a list of steps that run in order. The lanes run
-# side by side and share at most eight threads, or the machine's cores where
-# it has fewer, since each step may run several jobs of its own.
+# side by side and share at most four threads a lane, or the machine's cores
+# where it has fewer, since each step may run several jobs of its own.
 lanes=("$@")
 cores=$(nproc 2>/dev/null || echo 8)
-threads=$(( cores < 8 ? cores : 8 ))
+limit=$(( 4 * ${#lanes[@]} ))
+threads=$(( cores < limit ? cores : limit ))
 share=$(( threads / ${#lanes[@]} ))
 [ "$share" -ge 1 ] || share=1
 

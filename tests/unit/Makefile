@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 ROOT      := $(abspath ../..)
+UNIT_RTL  ?= $(ROOT)/rtl
 BUILD     ?= $(ROOT)/build/tile/unit
 SEED      ?= 1
 TONES     ?= 100
@@ -14,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Kit model of the clock gate cell, read where it is installed
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-RTL       := $(ROOT)/rtl/minv_clock_gate.sv $(wildcard $(ROOT)/rtl/minv_tile*.sv)
+RTL       := $(UNIT_RTL)/minv_clock_gate.sv $(wildcard $(UNIT_RTL)/minv_tile*.sv)
 VECTORS   := $(BUILD)/vectors
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
@@ -35,13 +36,13 @@ $(VECTORS)/counts.txt: minv_tile_vectors.py $(ROOT)/model/minv_model.py
 
 lane: $(VECTORS)/counts.txt
 	$(VERILATOR) --Mdir $(BUILD)/lane --top-module minv_tile_lane_tb \
-	  $(ROOT)/rtl/minv_pkg.sv $(ROOT)/rtl/minv_tile_lane.sv minv_tile_lane_tb.sv > $(BUILD)/lane.build.log
+	  $(UNIT_RTL)/minv_pkg.sv $(UNIT_RTL)/minv_tile_lane.sv minv_tile_lane_tb.sv > $(BUILD)/lane.build.log
 	$(BUILD)/lane/Vminv_tile_lane_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) \
 	  +count=$$(cut -d' ' -f1 $(VECTORS)/counts.txt) | tee $(BUILD)/lane.log | grep -v '^-'
 
 rsqrt: $(VECTORS)/counts.txt
 	$(VERILATOR) --Mdir $(BUILD)/rsqrt --top-module minv_tile_rsqrt_tb \
-	  $(ROOT)/rtl/minv_pkg.sv $(ROOT)/rtl/minv_tile_rsqrt.sv minv_tile_rsqrt_tb.sv > $(BUILD)/rsqrt.build.log
+	  $(UNIT_RTL)/minv_pkg.sv $(UNIT_RTL)/minv_tile_rsqrt.sv minv_tile_rsqrt_tb.sv > $(BUILD)/rsqrt.build.log
 	$(BUILD)/rsqrt/Vminv_tile_rsqrt_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) \
 	  +count=$$(cut -d' ' -f2 $(VECTORS)/counts.txt) | tee $(BUILD)/rsqrt.log | grep -v '^-'
 
@@ -50,7 +51,7 @@ rsqrt: $(VECTORS)/counts.txt
 # -----------------------------------------------------------------------------
 
 # The one-lane build takes a copy of the package with LANES = 1.
-$(BUILD)/lanes1/minv_pkg.sv: $(ROOT)/rtl/minv_pkg.sv
+$(BUILD)/lanes1/minv_pkg.sv: $(UNIT_RTL)/minv_pkg.sv
 	mkdir -p $(dir $@)
 	sed 's/localparam int LANES *= 2;/localparam int LANES        = 1;/' $< > $@
 	grep -q 'LANES        = 1;' $@
@@ -59,7 +60,7 @@ chain: chain2 chain1
 
 chain2: $(VECTORS)/counts.txt
 	$(VERILATOR) --Mdir $(BUILD)/chain2 --top-module minv_tile_chain_tb \
-	  $(ROOT)/rtl/minv_pkg.sv $(RTL) minv_tile_chain_tb.sv -v $(KIT_CELLS) > $(BUILD)/chain2.build.log
+	  $(UNIT_RTL)/minv_pkg.sv $(RTL) minv_tile_chain_tb.sv -v $(KIT_CELLS) > $(BUILD)/chain2.build.log
 	$(BUILD)/chain2/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=0 \
 	  | tee $(BUILD)/chain2.log | grep -v '^-'
 	$(BUILD)/chain2/Vminv_tile_chain_tb +verilator+seed+$(SEED) +vectors=$(VECTORS) +tones=$(TONES) +gaps=1 \
@@ -74,7 +75,7 @@ chain1: $(VECTORS)/counts.txt $(BUILD)/lanes1/minv_pkg.sv
 	  | tee $(BUILD)/chain1_gaps.log | grep -v '^-'
 
 # Bad input for the store's clock gate check: entry 2 held open in every tile
-$(BUILD)/bad/minv_tile_store.sv: $(ROOT)/rtl/minv_tile_store.sv
+$(BUILD)/bad/minv_tile_store.sv: $(UNIT_RTL)/minv_tile_store.sv
 	mkdir -p $(dir $@)
 	sed 's/\.enable      (load),/.enable      (load | (e == 2)),/' $< > $@
 	grep -q 'e == 2)),' $@

@@ -145,6 +145,10 @@ module minv_smoke_tb;
       $display("LAMBDA7 reads %h", value);
       errors++;
     end
+
+    // CONTROL.ENABLE resets to 0 from release 1.1 on, so it is written
+    // before any packet; on release 1.0 the write leaves its reset value.
+    register_access(1'b1, 8'h04, 32'd1, value);
     repeat (100) @(posedge clk);
     for (int t = 0; t < TONES; t++) begin
       for (int i = 0; i < 9; i++) begin

@@ -3,7 +3,8 @@
 # =============================================================================
 
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD := $(ROOT)/build/unit/top
+UNIT_RTL  ?= $(ROOT)/rtl
+TOP_BUILD ?= $(ROOT)/build/unit/top
 FLOW_HOME ?= /opt/orfs/flow
 VERILATOR ?= verilator
 FLAGS     := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY
@@ -11,17 +12,17 @@ FLAGS     := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCA
 # Kit model of the clock gate cell, read where it is installed
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-COMMON := $(ROOT)/rtl/minv_pkg.sv \
-          $(ROOT)/rtl/minv_clock_gate.sv \
-          $(ROOT)/rtl/minv_sram_256x64.sv \
+COMMON := $(UNIT_RTL)/minv_pkg.sv \
+          $(UNIT_RTL)/minv_clock_gate.sv \
+          $(UNIT_RTL)/minv_sram_256x64.sv \
           $(ROOT)/tb/models/fakeram_256x64.sv
 
-INPUT  := $(ROOT)/rtl/minv_feeder.sv $(ROOT)/rtl/minv_launcher.sv $(ROOT)/tests/unit/minv_input_tb.sv
-OUTPUT := $(ROOT)/rtl/minv_collector.sv $(ROOT)/rtl/minv_streamer.sv $(ROOT)/tests/unit/minv_output_tb.sv
-SMOKE  := $(ROOT)/rtl/minv_sync.sv $(ROOT)/rtl/minv_reset.sv $(ROOT)/rtl/minv_regs.sv \
-          $(ROOT)/rtl/minv_image_crossing.sv $(ROOT)/rtl/minv_status_crossing.sv \
-          $(ROOT)/rtl/minv_feeder.sv $(ROOT)/rtl/minv_launcher.sv $(ROOT)/rtl/minv_collector.sv \
-          $(ROOT)/rtl/minv_streamer.sv $(wildcard $(ROOT)/rtl/minv_tile*.sv) $(ROOT)/rtl/minv.sv \
+INPUT  := $(UNIT_RTL)/minv_feeder.sv $(UNIT_RTL)/minv_launcher.sv $(ROOT)/tests/unit/minv_input_tb.sv
+OUTPUT := $(UNIT_RTL)/minv_collector.sv $(UNIT_RTL)/minv_streamer.sv $(ROOT)/tests/unit/minv_output_tb.sv
+SMOKE  := $(UNIT_RTL)/minv_sync.sv $(UNIT_RTL)/minv_reset.sv $(UNIT_RTL)/minv_regs.sv \
+          $(UNIT_RTL)/minv_image_crossing.sv $(UNIT_RTL)/minv_status_crossing.sv \
+          $(UNIT_RTL)/minv_feeder.sv $(UNIT_RTL)/minv_launcher.sv $(UNIT_RTL)/minv_collector.sv \
+          $(UNIT_RTL)/minv_streamer.sv $(wildcard $(UNIT_RTL)/minv_tile*.sv) $(UNIT_RTL)/minv.sv \
           $(ROOT)/tests/unit/minv_smoke_tb.sv
 
 .PHONY: unit input output smoke gates-bad clean
@@ -54,12 +55,12 @@ smoke: $(TOP_BUILD)/smoke_cases.hex
 # one low gate of the collector held open, each of which must fail its bench
 BAD := $(TOP_BUILD)/bad
 
-$(BAD)/minv_feeder.sv: $(ROOT)/rtl/minv_feeder.sv
+$(BAD)/minv_feeder.sv: $(UNIT_RTL)/minv_feeder.sv
 	mkdir -p $(BAD)
 	sed 's/\.enable      (shift_enable),/.enable      (shift_enable | (b == 1 \&\& c == 2)),/' $< > $@
 	grep -q 'c == 2)),' $@
 
-$(BAD)/minv_collector.sv: $(ROOT)/rtl/minv_collector.sv
+$(BAD)/minv_collector.sv: $(UNIT_RTL)/minv_collector.sv
 	mkdir -p $(BAD)
 	sed 's/\.enable      (low_enable),/.enable      (low_enable | (p == 1 \&\& n == 13)),/' $< > $@
 	grep -q 'n == 13)),' $@
