@@ -383,11 +383,17 @@ signoff:
 # synthesis, the command at minv_x2_tile and then at minv_x2, whose levels
 # check reads the tile's run, and the project's checks on its databases.
 # Release 1.1's targets above are not changed by it.
-.PHONY: signoff-x2 signoff-build-x2 handoff-x2
+.PHONY: signoff-x2 signoff-build-x2 handoff-x2 picture-x2
 ifeq ($(DERIVATIVE),)
-signoff-x2 signoff-build-x2 handoff-x2:
+signoff-x2 signoff-build-x2 handoff-x2 picture-x2:
 	$(MAKE) --no-print-directory DERIVATIVE=x2 $@
 else
+# The routed top coloured by unit and the routed tile with its slices, in
+# runs/ for the README and the records
+picture-x2: $(TOP)/gds.done $(TILE)/gds.done
+	$(PYTHON) scripts/top_picture.py $(TOP_RESULTS)/6_final.def runs/x2_top_routed_units.png $(TOP_LEFS)
+	$(PYTHON) scripts/tile_picture.py $(TILE_RESULTS)/6_final.def $(SLICE_SITES) runs/x2_tile_routed.png $(KIT_LEFS)
+
 signoff-build-x2: $(TILE)/gds.done $(TILE_VIEWS)/views.done $(TOP)/eco.done $(TOP)/gds.done $(TOP)/clock_report.txt
 
 signoff-x2:

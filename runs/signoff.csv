@@ -45,3 +45,33 @@ minv_tile,setup_slack_ns,0.034366
 minv_tile,synth_cells,24687
 minv_tile,timed_endpoints,20076
 minv_tile,wire_length_um,174855
+minv_x2,bench_interval_cycles,64
+minv_x2,bench_lanes,2
+minv_x2,cell_area_um2,9002.11
+minv_x2,core_area_um2,119922
+minv_x2,die_area_um2,121905
+minv_x2,excepted_endpoints,840
+minv_x2,exceptions,10
+minv_x2,hold_slack_ns,0.005447
+minv_x2,interval_lanes,128
+minv_x2,max_delays_ns,1.017
+minv_x2,period_ns,1.017
+minv_x2,power_mw,209.642
+minv_x2,setup_slack_ns,0.026104
+minv_x2,synth_cells,36738
+minv_x2,timed_endpoints,55438
+minv_x2,wire_length_um,608761
+minv_x2_tile,bench_interval_cycles,64
+minv_x2_tile,bench_lanes,2
+minv_x2_tile,cell_area_um2,6345.17
+minv_x2_tile,core_area_um2,10335.1
+minv_x2_tile,die_area_um2,10788.3
+minv_x2_tile,excepted_endpoints,0
+minv_x2_tile,exceptions,4
+minv_x2_tile,hold_slack_ns,0.010128
+minv_x2_tile,period_ns,1.017
+minv_x2_tile,power_mw,18.6786
+minv_x2_tile,setup_slack_ns,0.035262
+minv_x2_tile,synth_cells,35475
+minv_x2_tile,timed_endpoints,28490
+minv_x2_tile,wire_length_um,329144

@@ -20,6 +20,8 @@ BAND_SHARE = 0.333             # share of the height kept free on M6
 COLOURS = {
     "rsqrt": (230, 80, 60),
     "lane": (60, 140, 230),
+    "lane0": (60, 140, 230),
+    "lane1": (150, 90, 220),
     "store": (240, 200, 40),
 }
 
