@@ -8,7 +8,9 @@ Lethem-MINV Design Review
 The table below holds every finding of the reviews of the plan, with its fix
 and the test or run that covers it. A row is updated when the test or run
 that covers it lands, and a finding stays open until then. R1 to R11 come
-from the review of the plan, S1 to S4 from the second review.
+from the review of the plan, S1 to S4 from the second review, and D1 to D5
+from the review of the plan's section on the two-lane derivative
+(release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,71 @@ from the review of the plan, S1 to S4 from the second review.
        receiver drops the cut one.
      - ``+test=core_resets``, which cuts an output packet in each of
        three rounds
+   * - D1
+     - The die-area goal of the two-lane tile was 10,850 um\ :sup:`2`, only
+       0.57% above the planned die. A synthesis with 1% more cell area gives
+       a die of 10,882 um\ :sup:`2` and fails the goal.
+     - high
+     - Both die-area goals carry 1% for synthesis settings, 10,900
+       um\ :sup:`2` for the tile and 123,000 um\ :sup:`2` for the top, which
+       is the top around the largest tile within the tile's goal. An RTL
+       change that moves the outline further is entered as a pending row
+       with its figure.
+     - record "Two-lane derivative: first synthesis and floorplan"
+       (tile die 10,788.3 um\ :sup:`2`, 1.0% under its goal, and top die
+       121,905 um\ :sup:`2`), the die-area goals of the recorded sign-off
+       of ``minv_x2_tile`` and ``minv_x2`` (both passed), and the project's
+       floorplan check on the final layouts (placed utilization 61.4% in
+       the tile and 32.2% in the top). No RTL change has moved the outline
+   * - D2
+     - The plan gave the depth of the column store as four columns in one
+       place and about six in another. With six, tone n's back substitution
+       at tile 0 would read the column of tone n+4.
+     - high
+     - The store holds four columns at two lanes. Tile 0 holds a column for
+       318 cycles at one lane and 247 at two, so it needs 3 and 4 columns,
+       and four columns leave 9 cycles of the 256 in four frames. The store's
+       assertion fails on a write to a full store, and the margin is shown
+       in simulation before layout.
+     - record "Two-lane derivative: function and throughput runs": the
+       chain test holds a column 247 cycles in tile 0 with the store at
+       its fourth entry (section 4), the store's and queues' assertions
+       stop the run when any depth is one short (section 6), and all
+       eleven runs of the bench pass at two lanes, among them workload and
+       fixed_rate, which launch a tone in every frame and check every
+       output against the model. The same eleven runs pass in the recorded
+       sign-off of ``minv_x2``
+   * - D3
+     - The plan's outline rule divided the synthesized cell area by the
+       utilization, 5,281 / 0.56 = 9,430 um\ :sup:`2`, 13% under the die,
+       because the flip-flops were counted before the scan swap.
+     - low
+     - Flip-flops count at their scan size, as the floorplan script counts
+       them.
+     - record "Two-lane derivative: first synthesis and floorplan",
+       section 3. The script's cell area at scan size is
+       5,794.7 um\ :sup:`2` and gives the die of 84.834 x 127.170 um. Its
+       scan term is 513 um\ :sup:`2`, not the plan's 760, and the plan's
+       (5,281 + 760) / 0.56 = 10,788 um\ :sup:`2` matches the die with its
+       margins rather than the core (10,335 um\ :sup:`2`)
+   * - D4
+     - The plan gave the top's extra width to the channels. The tiles grow
+       by 8 x 14.796 = 118.4 um along the row, while each channel narrows
+       from 9.882 to 9.774 um.
+     - low
+     - The extra width is the tiles' own. The channels stay near 9.8 um,
+       and the SRAM row has more room between the SRAMs (52.6 um against
+       37.9 um).
+     - the same record, section 3 (pitch 94.608 um, channel 9.774 um) and
+       section 4 (top die 760.104 x 160.380 um, 117.7 um wider than
+       release 1.1's)
+   * - D5
+     - The throughput goal names bench_interval_cycles, while the testbench
+       prints ``FIGURE interval_cycles``.
+     - no fault
+     - The sign-off command prefixes the testbench's figures with bench\_,
+       so the goal reads the testbench's figure. No change.
+     - the goals check of the recorded sign-off of ``minv_x2``, which reads
+       bench_interval_cycles = 64 (at most 64) and interval x lanes = 128.
+       The recorded sign-off of ``minv_x2_tile`` and its development run
+       on commit 79b4e9c read bench_interval_cycles = 64 as well

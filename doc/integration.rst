@@ -418,8 +418,8 @@ With ``LANES`` = 1 one block accepts one matrix every 128 cycles of ``clk``,
 (``interval_cycles`` 128 and ``lanes`` 1 in the sign-off of run 21).
 As Lethem-MINV Specification, section 1 derives, that serves one carrier of
 3,276 tones a slot at 85.3% of the rate, so the radio SoC places four blocks
-for its four carriers, in place of the two that a two-lane block would have
-served. Four blocks take 355,243 um\ :sup:`2` of outline and draw about
+for its four carriers, in place of the two that a two-lane block serves
+(section 10). Four blocks take 355,243 um\ :sup:`2` of outline and draw about
 653 mW *(estimate)*.
 
 9. Known Limits
@@ -454,3 +454,157 @@ with the release bars, and every own check of ``make signoff`` passed
 (Release 1.0, section 2). The release run of release 1.1 (run 24, commit 2816440)
 gave SIGNOFF PASS for ``minv_tile`` and ``minv_eco1`` with the release bars,
 and every own check passed on the ECO's database (ECO 1, section 6).
+
+10. Two-Lane Derivative (Release 2.0)
+=====================================
+
+10.1 Design and views
+---------------------
+
+Release 2.0 is the same block with two lanes in every tile (Lethem-MINV
+Specification, section 14). It accepts one matrix every 64 cycles of
+``clk``, 15.36 million a second, and keeps the ports, pin order, clocks,
+modes, port budgets, SRAMs, scan chains and supply of release 1.x. Its
+levels are ``minv_x2_tile`` and ``minv_x2``, built from their own synthesis,
+and the macro and cell names in the views are those of release 1.x
+(``minv`` and ``minv_tile``).
+
+``make handoff-x2`` writes the derivative's views to ``build/handoff_x2``,
+with the file names, manifest and view check of section 2. They are the
+top's merged GDS, netlist, abstract, timing models at SS and FF, extraction
+at SS, TT and FF and constraints of both modes, and the tile's GDS and
+abstract with its netlist, timing models and extraction. The target needs
+sign-off runs of both levels newer than their layouts. It has not been run
+on the derivative yet, so no manifest is given here.
+
+10.2 Outline and pins
+---------------------
+
+The block is a rectangle of 760.104 x 160.38 um (121,905 um\ :sup:`2`,
+record "Two-lane derivative: first synthesis and floorplan"), 117.7 um wider
+and 22.1 um taller than release 1.x, with its origin at the south-west
+corner. Its own cells keep the 1.08 um margin of section 3.1, and the
+abstract closes the same layers as in section 3.3.
+
+Every pin keeps its side, layer and order. The pin script spreads each side
+over the longer edges, as listed below. The spans of the pin centres were
+measured on the derivative's final layout, which its recorded sign-off
+reads.
+
+=========== ====== ====== ================================================
+Side        Layer  Pins   Span along the edge
+=========== ====== ====== ================================================
+North       M5     139    x = 7.8 to 380.6 um (Gram input, ``clk``,
+                          ``rst_n``)
+East        M4     142    y = 130.4 to 158.3 um (inverse output)
+West        M4     77     y = 130.5 to 158.2 um (register port)
+South       M5     74     x = 1.3 to 747.5 um (test ports)
+=========== ====== ====== ================================================
+
+The Gram pins stand above tiles 0 to 3 and the scan pins of tile k's chains
+below that tile, as at one lane, so both spans follow the wider tile pitch
+(94.608 um against 79.920 um).
+
+10.3 Power
+----------
+
+The supply straps are those of section 4.1 over the taller outline
+(y = 1.071 to 159.309 um). The drop was analysed with the bumps listed below,
+and the SoC must feed the straps at least there.
+
+================= ==========================================================
+Item              Value
+================= ==========================================================
+Bump              16 um pad
+Grid              18 columns 43.2 um apart and 4 rows 46 um apart, centred
+                  on the die (rows at y = 11.19, 57.19, 103.19 and
+                  149.19 um)
+Nets              VDD and VSS in a checkerboard, 36 of each
+Feed points       three on every M9 strap of the bump's net under its pad
+================= ==========================================================
+
+The power and drop of the derivative's sign-off runs (run 25) are listed
+below, at TT in the top testbench's workload run *(estimate)*, with each
+SRAM at its Liberty power and 3 mW more. The top's power and drop come
+from those checks run again on their own (run 25), since the top's first
+run had started before the tile's report was written.
+
+=============================== ================= ================= ==============================
+Figure                          One lane (run 22) Two lanes         Source at two lanes
+=============================== ================= ================= ==============================
+Tile 0, the busiest             13.05 mW          18.68 mW          sign-off of ``minv_x2_tile``
+Eight tiles                     104.4 mW          149.4 mW          eight times the tile
+Top's own cells and SRAMs       58.8 mW           60.2 mW           sign-off of ``minv_x2``
+Block                           163.2 mW          209.6 mW          sign-off of ``minv_x2``
+Tile's drop, VDD / VSS          0.66% / 0.66%     0.85% / 0.87%     sign-off of ``minv_x2_tile``
+Top's drop from the feed        1.10% / 1.33%     1.21% / 1.20%     sign-off of ``minv_x2``
+points, VDD / VSS
+=============================== ================= ================= ==============================
+
+The tile's drop lies within its share of 1.0% and the top's within its
+2.0% (Lethem-MINV Specification, section 10). The project's drop check adds
+the two levels, 2.06% on VDD and 2.06% on VSS against the 3.0%, so the
+SoC's allowance between its supply and the feed points (section 4.3) keeps
+at least 0.94% at two lanes.
+
+10.4 Clocks and timing
+----------------------
+
+The clocks, resets and port budgets are those of sections 5 and 6. The
+derivative's timing is summarized below. The top and tile columns come from
+the sign-off runs of ``minv_x2`` and ``minv_x2_tile`` (run 25), where the top
+reads the tiles through their timing models *(estimate)*, and the flat
+column from the project's flat timing check on the same final layouts.
+
+=============================== ============ ============ ================
+Figure                          Top          Flat         Tile
+=============================== ============ ============ ================
+Setup, ``func`` at SS           +26.1 ps     +27.9 ps     +35.3 ps
+Hold at FF                      +5.4 ps      +5.4 ps      +10.1 ps
+Chain hold between tiles at FF               +70.5 ps
+=============================== ============ ============ ================
+
+The top's worst setup path is the one of section 6, from ``inv_tready`` into
+the streamer's output register, with 26.1 ps against 77.6 ps at one lane.
+
+The tree figures of the final layouts, from the project's clock check, are
+listed below.
+
+=============================== ============================ ===============
+Figure                          Value                        Source
+=============================== ============================ ===============
+``clk`` mean arrival at the     460.2 ps at SS, 261.0 ps at  own clock
+top's registers                 FF                           report
+Tile insertion, skew            210.9 ps, 20.3 ps at SS      own clock
+                                                             report
+Step between neighbouring       17.8 ps at SS, 13.2 ps at FF own clock
+tiles' register arrivals                                     report
+=============================== ============================ ===============
+
+The step stays within the 30 ps of Lethem-MINV Specification, section 6.3.
+At the clock-tree stage, on wires estimated from placement, it was 19.9 ps at
+SS and 13.4 ps at FF.
+
+The scan chains are those of section 7. In the derivative's final layouts
+each tile's chains hold 1,760, 1,760, 1,760 and 1,761 cells and the top's
+own chains 3,222 or 3,223 (the project's floorplan check), and all 36 shift
+through the routed top (the project's scan check).
+
+10.5 Instance count
+-------------------
+
+The SoC's instance count at each lane count is listed below. Each instance
+carries its carriers at 85.3% of its rate.
+
+=============================== ==================== ====================
+Figure                          One lane (1.1)       Two lanes (2.0)
+=============================== ==================== ====================
+Interval                        128 cycles           64 cycles
+Matrices a second               7.68 million         15.36 million
+Carriers for each instance      1                    2
+Instances for four carriers     4                    2
+Outline, all instances          4 x 88,811 =         2 x 121,905 =
+                                355,243 um2          243,810 um2
+Power, all instances            4 x 163.2 =          2 x 209.6 =
+                                653 mW *(estimate)*  419 mW *(estimate)*
+=============================== ==================== ====================

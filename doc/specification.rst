@@ -21,7 +21,7 @@ One 100 MHz carrier at 30 kHz spacing needs 3,276 tones x 2,000 slots per
 second, or 6.552 million matrices per second, so an instance serves one
 carrier at 85.3% of its rate, and the chip needs four instances for its four
 carriers. The RTL also builds with two lanes, which halves the interval to 64
-cycles.
+cycles (section 14).
 
 The block is a two-level hard macro. The top (``minv``) contains the feeder,
 the launcher, the collector, the streamer, the register block, eight SRAMs
@@ -894,11 +894,12 @@ planned at 14,000 cells and is planned at 37,000 since its first synthesis.
 Unit                                Planned    One lane     Two lanes
 =================================== ========== ============ ============
 Tile (each of eight)                27,000     24,687       35,475
-Top logic (without tiles and SRAMs) 37,000     36,592       not built
+Top logic (without tiles and SRAMs) 37,000     36,592       36,738
 =================================== ========== ============ ============
 
 One lane comes nearest the planned tile (8.6% under, where two lanes are 31%
-over), so ``LANES`` is 1 and the interval is 128 cycles. The first synthesis
+over), so ``LANES`` is 1 and the interval is 128 cycles. The two-lane top was
+first synthesized for the derivative of section 14. The first synthesis
 shares the tile out among its units as listed below.
 
 ================================ ========== ==========
@@ -975,3 +976,133 @@ high and prints two figures:
 The product interval_cycles x lanes must be 128 or less. A second run offers
 exactly one matrix every frame for more than 56 matrices and fails if
 ``gram_tready`` ever holds a beat back.
+
+14. Two-Lane Derivative
+=======================
+
+14.1 Changes
+------------
+
+Release 2.0 is built from the RTL of release 1.1 with ``LANES`` = 2 in a copy
+of ``minv_pkg``. Its two levels are hardened under names of their own,
+``minv_x2_tile`` (module ``minv_tile``) and ``minv_x2`` (module ``minv``).
+Each tile has one lane for each sequencer, lane 0 (``u_lane_east``) for the
+east sequencer and lane 1 (``u_lane_west``) for the west sequencer, and both
+issue in every cycle. The frame is 64 cycles, so the engine accepts one
+matrix every 64 cycles, 15.36 million a second. That carries two of the
+carriers of section 1 (13.104 million matrices a second) at 85.3% of its
+rate, and the radio chip needs two instances in place of four.
+
+The ports, the pin order, the clocks and modes (section 6), the port
+budgets, the SRAMs and their rings (section 5.2), the M6 third over the
+tiles (section 9.4), the bit-slice rule (section 9.5), the drop shares
+(section 10) and the 36 scan chains (section 11) are those of release 1.x.
+The throughput figures of section 13 must give interval_cycles at most 64,
+and interval_cycles x lanes at most 128 as before.
+
+14.2 Schedule
+-------------
+
+The figures that change with the lane count are given beside those of one
+lane in section 4. Tile 0 issues 106 operations in a frame (section 4.3),
+42 on lane 0 and 64 on lane 1, so its west lane is busy in every cycle of
+the frame, as the odd slots are at one lane. The stream beats in a frame do
+not change (35 east out of tile 0, 56 west out of tile 1) and take 35 and
+56 of the 64 cycles. A tone leaves 358 cycles after its launch (section 4.4),
+and the launcher reads and sends at twice the rate (section 5.3).
+
+Tile 0 holds a column for 247 cycles (section 4.5), and the store holds four
+columns, which cover 4 x 64 = 256 cycles. The margin is therefore 9 cycles.
+The store's assertion fails on a write to a full store, and the queues have
+the depths of section 4.5. In the chain test at two lanes the store of
+tile 0 and every queue fill to their last entry (run record "Two-lane
+derivative: function and throughput runs", section 4), so none has a spare
+entry. Tile 0's last result of a tone comes 8 cycles before tile 7's first
+result of the tone two later, which fills the same tone buffer of the
+collector, against 87 cycles at one lane. The collector reads tile 7's entry
+first, and the same record measures 4 cycles from that read to tile 7's
+first beat of the next tone (its section 7). No run checks that margin.
+
+14.3 Tile outline
+-----------------
+
+The tile's outline follows from its synthesis by the rule of section 9.1, as
+listed below. The two-lane figures come from the derivative's first
+synthesis (run record "Two-lane derivative: first synthesis and
+floorplan").
+
+=========== ================================ ==================== ====================
+Step        Rule                             One lane             Two lanes
+=========== ================================ ==================== ====================
+Cells       count                            24,687               35,475
+Flip-flops  count                            4,937                7,041
+Cell area   as synthesized                   3,550 um2            5,281 um2
+Cell area   flip-flops at their scan size    3,910 um2            5,795 um2
+Core area   cell area / 0.56                 6,982 um2            10,348 um2
+Core        1.5:1, snapped to sites and rows 67.878 x 102.870 um  82.674 x 125.010 um
+Die         core plus four rows each side    70.038 x 105.030 um  84.834 x 127.170 um
+Die area    width x height                   7,356 um2            10,788 um2
+=========== ================================ ==================== ====================
+
+The goal of 10,900 um\ :sup:`2` is the two-lane die with 1% for synthesis
+settings. The cell ceiling of the two-lane tile is 54,000.
+
+The slice script of section 9.5 places each stage of lane 0 beside the same
+stage of lane 1, so that bit i of both lanes lies in the row band of chain
+pin i. The taller tile's bands hold about seven rows, and a slice column
+takes five of them against four at one lane. In the routed tile all 4,319
+scripted registers stand at their slice sites (the project's slice check on
+the final layout).
+
+14.4 Top outline
+----------------
+
+The top's floorplan script sets the outline from the tile row, the SRAM row
+and a band of own logic, as listed below. The tiles stand on a pitch of
+the tile's width plus a channel of at most 10 um, rounded down to the
+0.432 um grid of the macro origins.
+
+============== ============================================== ================ ================
+Item           Rule                                           One lane         Two lanes
+============== ============================================== ================ ================
+Tile pitch     tile width + 10 um, down to 0.432 um           79.920 um        94.608 um
+Channel        pitch - tile width                             9.882 um         9.774 um
+Core width     one tile, seven pitches and 5.4 um each side,  640.278 um       757.944 um
+               up to whole sites
+Core height    tile, SRAM (16.72 um), band (10 um), 1.08 um   136.080 um       158.220 um
+               above and below each row, up to whole rows
+Die            core plus four rows (1.08 um) each side        642.438 x        760.104 x
+                                                              138.240 um       160.380 um
+Die area       width x height                                 88,811 um2       121,905 um2
+============== ============================================== ================ ================
+
+The tiles grow by 8 x 14.796 = 118.4 um along the row, and the seven
+channels narrow by 0.76 um in all, so the row is 117.6 um longer and the
+channels stay near 9.8 um. Each SRAM (42.0 um along the row) stands over a
+pitch of 94.608 um, so the SRAM row has 52.6 um between neighbouring SRAMs
+against 37.9 um at one lane. The result lines of tiles 0 to 3 cross the same
+number of pitches to the collector as before, each 14.688 um longer, in the
+M6 third of section 9.4.
+
+The top's own logic came to 36,738 cells at the derivative's first synthesis
+(ceiling 74,000), and its band stays at the floor of 10 um. The die-area goal
+of 123,000 um\ :sup:`2` is the top built around the largest tile within the
+tile's goal, about 763.5 x 161.1 um.
+
+14.5 Power and drop
+-------------------
+
+Power rises with the tone rate, and the grids and drop shares of section 10
+are kept. The figures of the derivative's sign-off runs (run 25) are listed
+below, at TT in the top testbench's workload run, beside release 1.0's
+(run 22). The top's figures come from its power and drop checks run again
+once the tile's report was written (run 25).
+
+=================================== ============== ==================
+Figure                              One lane       Two lanes
+=================================== ============== ==================
+Tile 0 (the busiest), its own run   13.05 mW       18.68 mW
+Block                               163.2 mW       209.6 mW
+Tile's drop, VDD / VSS (share 1.0%) 0.66% / 0.66%  0.85% / 0.87%
+Top's drop, VDD / VSS (share 2.0%)  1.10% / 1.33%  1.21% / 1.20%
+=================================== ============== ==================
