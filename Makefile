@@ -144,7 +144,9 @@ endef
 # The top takes the tile's abstract and timing views from its last stage.
 TILE_VIEWS      := $(TILE)/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/minv_tile.lef $(TILE_VIEWS)/minv_tile_WC.lib $(TILE_VIEWS)/minv_tile_BC.lib
-LAYOUT_SETTINGS := TILE_VIEWS=$(abspath $(TILE_VIEWS))
+# The SRAM abstract is the copy of this build's top (flow/minv/backend.mk),
+# which the floorplan already reads.
+LAYOUT_SETTINGS := TILE_VIEWS=$(abspath $(TILE_VIEWS)) SRAM_LEF=$(abspath $(TOP)/sram/fakeram_256x64.lef)
 
 # $(call tile_view,corner,libraries,further settings)
 tile_view = VIEW_ODB=$(TILE)/orfs/results/asap7/minv_tile/base/3_place.odb VIEW_SDC=$(TILE_SDC) \

@@ -9,7 +9,7 @@ TOP_FLOW_FILES  = $(TOP_CONFIG) $(TOP_BASE_FILES) $(FLOW_FILES) $(TOP_SDC)
 
 # The tile's GDS is named by the tile's own make include where it sets one.
 TILE_GDS       ?= $(TILE)/orfs/results/asap7/minv_tile/base/6_final.gds
-TOP_SETTINGS    = $(LAYOUT_SETTINGS) TILE_GDS=$(abspath $(TILE_GDS)) SRAM_LEF=$(abspath $(TOP_SRAM_LEF))
+TOP_SETTINGS    = $(LAYOUT_SETTINGS) TILE_GDS=$(abspath $(TILE_GDS))
 
 # SRAM abstract opened at its pin edge, which the floorplan already reads
 TOP_SRAM_LEF := $(TOP)/sram/fakeram_256x64.lef
