@@ -49,6 +49,16 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 23  eco1              top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
 24  eco1              tile   49cd6f5 sign-off         +34.4    0          +9.8   --        0     7,356
 24  eco1              top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
+25  x2_closure        x2     x2      sign-off         +35.3    0          +10.1  --        0     10,788
+    (development)     tile
+25  x2_closure        x2 top x2      sign-off         +26.1    0          +5.4   --        0     121,905
+26  x2_closure        x2     x2      sign-off         +35.3    0          +10.1  --        0     10,788
+    (release 2.0)     tile
+26  x2_closure        x2 top x2      sign-off         +26.1    0          +5.4   --        0     121,905
+27  x2_closure        tile   49cd6f5 sign-off         +34.4    0          +9.8   --        0     7,356
+    (release 1.1
+    rebuilt)
+27  x2_closure        top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -75,6 +85,18 @@ bounds and passed the sign-off of ``minv_eco1``. Run 24 is release 1.1: the
 tile, release 1.0's top and ECO 1 from a clean checkout of commit 2816440
 through ``make signoff`` with the release bars, SIGNOFF PASS for
 ``minv_tile`` and ``minv_eco1`` (record "ECO 1").
+
+Runs 25 to 27 belong to the two-lane derivative (release 2.0), whose RTL
+column names its sources, release 1.1's RTL with ``LANES`` = 2 (record
+"Two-lane derivative: first synthesis and floorplan"). Run 25 is its
+development run, in which the first sign-off of the tile failed only on its
+missing record row and the top's power, drop and levels checks, started
+before the tile's report existed, passed when run again alone. Run 26 is
+release 2.0: both derivative levels from a clean checkout of commit bf45bed
+through ``make signoff-x2`` with the release bars, with layouts byte for
+byte those of run 25. Run 27 rebuilds release 1.1 from a clean checkout of
+the same commit through ``make signoff`` with the release bars (record
+"Two-lane derivative: layout and closure").
 
 Two records stand beside the table, since their runs judge the RTL and the
 testbench rather than a layout: "Top synthesis by unit" (the frozen RTL's top

@@ -17,16 +17,30 @@ Run    Commit     What ran
 25     79b4e9c    ``make DERIVATIVE=x2 place-tile views-tile`` and
                   ``signoff-build-x2``, then the command at both levels and
                   the project's checks (development run)
-26     79f80ce    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release`` from a
+26     bf45bed    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release`` from a
                   clean clone with an empty build folder, then
                   ``make handoff-x2`` (release 2.0)
-27     79f80ce    ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a
+27     bf45bed    ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a
                   clean clone with an empty build folder (release 1.1 rebuilt)
 ====== ========== ============================================================
 
 Run 25's layout was made with the derivative's make and flow files as they
 were committed in 79b4e9c. Its sign-off runs read the derivative's bench
 with ``derivative/tb.patch``, committed later in e4405bb.
+
+A first release run at commit 79f80ce stopped in the top's first layout
+stage:
+
+::
+
+    [ERROR ORD-0001] /work/rel20/build/minv/sram/fakeram_256x64.lef does not exist.
+
+The floorplan and placement stages took the SRAM abstract from the layout
+setting's default, which names release 1.x's build folder. Run 25 had found
+release 1.x's copy there, whose content is the same, and the clean build
+had none. From bf45bed these stages read the copy of their own build, which
+for release 1.1 is the default's own path, and runs 26 and 27 were started
+again from that commit.
 
 2 Tile
 ======
@@ -147,3 +161,49 @@ again (``scripts/check_drop.py``).
     PASS floorplan: tile utilization 61.4%, 0 barred cells, chains 1760 1760 1760 1761; top utilization 32.2%, 0 barred cells, chains 3222 3223 3222 3223
     PASS drop: VDD 0.85 + 1.21 = 2.06%, VSS 0.87 + 1.20 = 2.06% (tile + top, at most 3.0%)
     PASS clock: step between neighbouring tiles 17.8/13.2 ps at SS/FF (at most 30), insertion top 460.2/261.0 ps, tile 210.9/124.6 ps, tile skew 20.3/17.8 ps
+
+5 Release 2.0
+=============
+
+Run 26 cloned commit bf45bed beside the locked files, so that the lock check
+ran, linked an empty build folder and ran ``make signoff-x2 THREADS=8
+SIGNOFF_ARGS=--release``. It took 70 minutes, most of it in the top's
+sign-off (DRC and mutants). Its final DEFs of the tile and the top, and the
+tile's abstract, are byte for byte those of run 25, so every layout figure
+of sections 2 to 4 stands for it. The command and the checks printed the
+lines below.
+
+::
+
+    SIGNOFF PASS minv_x2_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_x2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff-checks: 8 passed, 0 failed
+
+The eight checks printed the same lines as in section 4, the drop check's
+included. The top's levels check read the tile's run of the same build and
+counted each tile at its 18.68 mW.
+
+6 Hand-off
+==========
+
+``make handoff-x2`` then wrote 26 of 26 views into ``build/handoff_x2`` in
+2.5 minutes, and the view check passed:
+
+::
+
+    handoff: 26 of 26 views written
+    check_handoff: 432 ports, 211 outputs timed at both corners, pin layers north M5, east M4, west M4, south M5
+    check_handoff: passed
+
+The hand-off's timing reports of each level, mode and corner agree with
+sign-off's figures above:
+
+::
+
+    minv      func  SS  setup     26.1  hold     19.4 ps
+    minv      func  FF  setup    216.1  hold      5.4 ps
+    minv_tile func  SS  setup     35.3  hold     28.0 ps
+    minv_tile func  FF  setup    126.1  hold     10.1 ps
+
+The derivative has its own outline, so its abstract is not compared with
+release 1.0's, as release 1.1's is.

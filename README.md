@@ -147,6 +147,89 @@ wrote 26 of 26 views and its check passed (record `runs/release.rst`). No
 item stands open in `signoff/pending`. The estimates listed above stand
 with the release.
 
+## Two-lane derivative, release 2.0
+
+The derivative has two lanes in each tile (`LANES` = 2), so it accepts one
+matrix every 64 cycles (15.36 million a second) and carries two carriers at
+85.3% load, and the radio SoC needs two instances in place of four. It is
+built from release 1.1's function, that is `rtl/` with ECO 1's patch, with
+`LANES` = 2 in the package's copy that make writes to `build/minv_x2/src`,
+and laid out from its own synthesis as a new tile (`minv_x2_tile`, module
+`minv_tile`) and a new top (`minv_x2`, module `minv`). `make signoff-x2`
+and `make handoff-x2` build and sign it off; `derivative/` holds its one
+testbench patch, and no RTL patch was needed. Release 1.1 stays as it is
+(section "Release").
+
+![Routed two-lane top, standard cells coloured by unit](runs/x2_top_routed_units.png)
+
+The routed top of the derivative (runs 25 and 26, drawn by `make
+picture-x2`), 760.1 x 160.4 um. The tile's picture, with lane 0 and lane 1
+side by side in their bit-slice columns, is in record `runs/x2_closure.rst`.
+
+Release 2.0 is commit bf45bed. The table sets the derivative's targets
+against the figures of run 26 (`make signoff-x2 THREADS=8
+SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty
+build folder, placed beside the locked files). Its layouts are byte for byte
+those of the development run 25, whose records give the paths behind them
+(`runs/x2_closure.rst`). Bench, throughput and test figures come from record
+`runs/x2_bench.rst`.
+
+| Target | Bar | Measured | Source |
+|---|---|---|---|
+| Interval, interval x lanes | at most 64, at most 128 | 64 cycles, 64 x 2 = 128 | runs 25 and 26, workload run |
+| Matrices offered every 64 cycles, 72 in a row | no beat held back | none held back, each leaves 64 cycles after the one before | bench record, fixed_rate run |
+| ID register | two lanes | 0x4D490002 in every run | bench record |
+| Diagonal path at two lanes | at most 14 cycles | 13 cycles | bench record, `make x2-unit` |
+| Core clock setup at SS, `func` | 0 ps | top +26.1 ps, tile +35.3 ps, flat +27.9 ps | run 26 |
+| Core clock hold at FF, `func` and `shift` | 0 ps | top +5.4 ps, tile +10.1 ps, flat +5.4 ps | run 26 |
+| Scan shift mode (100 MHz), setup at SS | 0 ps | top +185.9 ps, tile +5.71 ns | run 26 |
+| Cells, tile (logic) | at most 54,000 | 35,466 (41,690 placed) | run 26 |
+| Cells, top's own logic | at most 74,000 | 36,732 (60,368 placed with the macros) | run 26 |
+| Die areas | tile at most 10,900 um2, top at most 123,000 um2 | 10,788.3 um2 (84.834 x 127.170 um), 121,905 um2 (760.104 x 160.380 um) | run 26 |
+| Tile channels | at most 10 um | 9.774 um (pitch 94.608 um) | first synthesis record |
+| SLVT share of the final netlist | at most 28% | tile 16.7%, top 6.8% | run 26 |
+| Static drop, tile / top share | at most 1.0% / 2.0% | tile 0.85% / 0.87%, top 1.21% / 1.20% (estimate, 3 mW an SRAM) | run 26 |
+| Static drop, summed | at most 3.0% | VDD 2.06%, VSS 2.06% (estimate) | run 26 |
+| Power at TT, workload | none | tile 18.68 mW, top 209.6 mW (estimate) | run 26 |
+| Step of the tiles' clock arrivals | at most 30 ps | 17.8 ps at SS, 13.2 ps at FF | run 26, own clock report |
+| Bit-slice registers fixed at their sites | every one | 4,319 of 4,319, tile setup +35.3 ps with them | run 26 |
+| Scan chains | 36 | 36 of 36 shift through the routed netlists | run 26 |
+| Mutants, all / control logic | 85% / 70% | top 26 of 30 / 18 of 20, tile 26 of 30 / 18 of 20 | run 26 |
+| Coverage, lines / branches | 90% | top 99.5% / 99.0%, tile 98.6% / 98.5% | run 26 |
+| Sign-off verdict, release bars | SIGNOFF PASS | `minv_x2_tile` SIGNOFF PASS, `minv_x2` SIGNOFF PASS | run 26 |
+
+Closed:
+
+* Release 2.0 is signed off: run 26 gave SIGNOFF PASS for `minv_x2_tile`
+  and `minv_x2`, and the project's eight checks passed on the derivative's
+  databases (`signoff-checks: 8 passed, 0 failed`).
+* `make handoff-x2` wrote 26 of 26 views from run 26's build, and the view
+  check passed.
+* The whole bench ran at two lanes before any layout, with the store's and
+  the queues' assertions live; cutting the store or either queue by one
+  entry fails the workload run with the assertion's message (`make
+  x2-assert-bad`).
+* Release 1.1 rebuilds to the same results at bf45bed (run 27, record
+  `runs/x2_closure.rst`).
+* CI with the derivative's lane: 23 of 23 steps in a clean clone at
+  bf45bed, in 15.4 minutes.
+
+Open:
+
+* `signoff/pending` is empty.
+* The SRAM paths, the top's power and its drop rest on the SRAM's
+  typical-only view and the 3 mW an SRAM, as in release 1.x, so they are
+  estimates.
+* Mutants stand exactly at the bar at both levels (26 of 30); the survivors
+  (top 3, 11, 22, 29, 97, 102; tile 9, 15, 16, 29, 90, 99) are argued
+  unreachable or equivalent in the bench record, and only mutants 9 and 97
+  were checked by a model search.
+* At two lanes every tile queue fills to its last entry, and the collector's
+  tone buffers keep 4 cycles between the read of tile 7's entry and its
+  overwrite, measured once by a probe that no run repeats.
+* The top's setup margin is +26.1 ps, on the same `inv_tready` path that
+  had +77.6 ps in release 1.x.
+
 ## Test command
 
 ```
@@ -159,9 +242,15 @@ configuration (lock, design, bench) with the patched bench's bad input on
 release 1.0's RTL, synthesis and global placement of the tile with
 the project's own checks and their bad-input runs, the equivalence proof of
 the tile's placed netlist against its RTL, and the early sign-off of both
-levels. The simulations and the layout run side by side in two lanes that
-share at most eight threads. It prints one line per step and closes with
-`ci: N passed, N failed`.
+levels. A third lane runs the two-lane derivative's steps: lock, design
+and bench of `minv_x2` and `minv_x2_tile` under sign-off, its unit tests and
+smoke run at two lanes, the bad inputs of its store and queue assertions, of
+one lane and of ECO 1 taken out, and the early sign-off of its placed tile
+and of its synthesized top on the routed tile's views. The three lanes run
+side by side with up to four threads each. It prints one line per step and
+closes with `ci: N passed, N failed`. The derivative's coverage and mutants
+run only in `make signoff-x2` (and by hand in `make x2-coverage-mutants`),
+since the top's mutants alone take about a quarter of an hour.
 `make signoff` builds the tile, release 1.0's top and ECO 1 on it to GDS,
 runs the sign-off command at `minv_tile` and `minv_eco1` and then `make
 signoff-checks`, and fails at the end if any of them failed. `make
@@ -177,6 +266,11 @@ alone.
 `make handoff` writes every view of both levels for chip integration into
 `build/handoff` from a signed-off build and checks the top's abstract and
 timing models, as "Lethem-MINV Integration Notes" describes.
+`make signoff-x2` builds the two-lane derivative's tile and top to GDS from
+its own sources, runs the command at `minv_x2_tile` and then at `minv_x2`,
+and runs the same eight checks on the derivative's databases; `make
+handoff-x2` writes its views into `build/handoff_x2`. `make DERIVATIVE=x2`
+runs any other target of the flow on the derivative.
 
 ## Tools
 
@@ -195,6 +289,7 @@ The folders hold the following.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top testbench and the SRAM simulation model |
 | `eco/` | patches of each ECO to the RTL and testbench |
+| `derivative/` | patches of the two-lane derivative's copy (testbench only) |
 | `model/` | bit-exact reference model and case generator |
 | `tests/` | generated cases, unit tests |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
