@@ -207,3 +207,34 @@ sign-off's figures above:
 
 The derivative has its own outline, so its abstract is not compared with
 release 1.0's, as release 1.1's is.
+
+7 Release 1.1 rebuilt
+=====================
+
+Run 27 cloned the same commit bf45bed beside the locked files, linked an
+empty build folder and ran release 1.1's ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` (62 minutes), side by side with run 26. The
+derivative changed scripts shared with release 1.1 only by parameters whose
+defaults are release 1.1's, and the rebuild shows it. The final DEFs of the
+tile, of release 1.0's top and of ECO 1, and the tile's abstract, are byte
+for byte those of run 24 (``cmp`` on each), and the command and the checks
+printed release 1.1's figures:
+
+::
+
+    SIGNOFF PASS minv_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS flat-timing: setup +34.3 ps, hold +5.6 ps, chain hold +64.5 ps, 4 of 4 runs (func and shift at SS and FF)
+    PASS drop: VDD 0.66 + 1.10 = 1.76%, VSS 0.66 + 1.33 = 1.99% (tile + top, at most 3.0%)
+    PASS clock: step between neighbouring tiles 20.5/14.0 ps at SS/FF (at most 30), insertion top 408.6/228.8 ps, tile 195.0/114.8 ps, tile skew 18.7/15.2 ps
+    signoff-checks: 8 passed, 0 failed
+
+8 Not run
+=========
+
+The derivative's top was not simulated flat with the tiles' routed
+netlists beyond sign-off's gate simulation and the project's scan and
+four-state runs. No ECO stage was needed on the derivative's routed
+database beyond the flow's own repair stage after routing. The
+collector's tone-buffer margin at two lanes (4 cycles, record "Two-lane
+derivative: function and throughput runs") is checked by no run.
