@@ -234,7 +234,8 @@ printed release 1.1's figures:
 
 The derivative's top was not simulated flat with the tiles' routed
 netlists beyond sign-off's gate simulation and the project's scan and
-four-state runs. No ECO stage was needed on the derivative's routed
-database beyond the flow's own repair stage after routing. The
+four-state runs. The scripted ECO stage that every top build runs on its
+routed database (section 3) was the only repair after routing, and no
+further ECO was made. The
 collector's tone-buffer margin at two lanes (4 cycles, record "Two-lane
 derivative: function and throughput runs") is checked by no run.
