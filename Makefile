@@ -71,6 +71,11 @@ FORCE:
 stamp = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Checks bound into the RTL's modules (tests/bench), compiled with the
+# sign-off bench into a bench of the project's own
+BENCH_CHECKS := tests/bench/minv_bench_pkg.sv \
+	$(filter-out %/minv_bench_pkg.sv,$(sort $(wildcard tests/bench/*.sv)))
+
 # Sources of the two-lane derivative
 include flow/minv_x2/sources.mk
 
@@ -326,6 +331,7 @@ include flow/minv/backend.mk
 include flow/minv_eco1/eco.mk
 include flow/minv_eco1/bench.mk
 include flow/minv_x2/bench.mk
+include tests/bench/checks.mk
 
 # The top that is signed off and handed off: ECO 1 on release 1.0's layout,
 # or the derivative's own top
@@ -417,7 +423,7 @@ endif
 # to SIGNOFF_CHECKS_OUT.
 SIGNOFF_CHECKS_OUT = $(BUILD)/signoff_checks$(VARIANT)
 SIGNOFF_CHECKS     = final-scan final-fourstate final-flat-timing final-slvt final-slices \
-                     final-floorplan final-drop final-clock
+                     final-floorplan final-drop final-clock final-bench-checks
 
 signoff-checks:
 	@CHECK_LOGS=$(SIGNOFF_CHECKS_OUT) scripts/signoff_checks.sh $(SIGNOFF_CHECKS)
@@ -461,6 +467,18 @@ final-flat-timing:
 	  END { if (NR) printf "setup %+.1f ps, hold %+.1f ps, chain hold %+.1f ps", setup, hold, chain }'); \
 	figure="$${figure:-no figure}, $$runs of 4 runs (func and shift at SS and FF)"; \
 	$(call verdict,flat-timing,$$status,$$figure)
+
+# The sign-off bench's runs with the checks of tests/bench bound in, on the
+# top's RTL: the derivative's at two lanes, else release 1.1's at one
+BENCH_CHECKS_LEVEL = $(if $(DERIVATIVE),x2,eco1)
+
+final-bench-checks:
+	@mkdir -p $(SIGNOFF_CHECKS_OUT)
+	@$(MAKE) --no-print-directory bench-checks-$(BENCH_CHECKS_LEVEL) > $(SIGNOFF_CHECKS_OUT)/bench_checks.log 2>&1; status=$$?; \
+	runs=$$(sed -n 's/^checked_bench: \(.*\)$$/\1/p' $(SIGNOFF_CHECKS_OUT)/bench_checks.log); \
+	margin=$$(sed -n 's/^FIGURE collector_margin_cycles //p' $(SIGNOFF_CHECKS_OUT)/bench_checks.log); \
+	figure="$${runs:-no summary}, collector margin $${margin:-unknown} cycles"; \
+	$(call verdict,bench-checks,$$status,$$figure)
 
 final-slvt:
 	@mkdir -p $(SIGNOFF_CHECKS_OUT)
@@ -535,9 +553,9 @@ SIGNOFF_JOBS ?= 8
 # checks that read it, and the two-lane derivative's bench, bad inputs and
 # early sign-off. Every step of a lane waits for the one before.
 .PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-eco1-bench ci-early-tile ci-early-top
-CI_SIMULATION := ci-bench ci-eco1-bench eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
+CI_SIMULATION := ci-bench ci-eco1-bench bench-checks-eco1 eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top
-CI_X2         := ci-x2-bench x2-unit x2-smoke x2-assert-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
+CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
 CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT) $(CI_X2)
 
 ci:
