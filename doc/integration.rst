@@ -434,9 +434,25 @@ The block's limits that bear on integration are listed below.
   slack leaves out paths inside the tiles. Flat timing over both levels
   (``make flat-timing``) checks it.
 * The SRAM has no layout in the kit (section 2.1).
-* The reciprocal square root is accurate to about 17 bits (a seed of 11
-  fraction bits and one Newton-Raphson step, Lethem-MINV Specification,
-  section 3.4).
+* The reciprocal square root is accurate to 17.06 bits. Over every positive
+  normalized pivot its largest error is 55.95 units in the last place of
+  its 23-bit result (relative 7.32e-6), below the exact root apart from at
+  most 0.62 units of rounding (Lethem-MINV Specification, section 3.4).
+  ``make accuracy`` measures it on the reference model, and ``make
+  rsqrt-sweep`` shows the unit equal to the model on all 8,388,608 inputs.
+* Over the generated cases, the inverse is within 1.5e-4 relative Frobenius
+  error of the exact inverse of the matrix as the feeder stores it, and
+  within one output LSB in 304 of 308 cases, up to a condition number of
+  10\ :sup:`5`. The 16-bit output bounds it. Against G + diag(L 2\ :sup:`X`)
+  the error is larger where the regularization terms differ widely from the
+  Gram entries (up to 6.1e-1), because the feeder rounds each term at
+  2\ :sup:`E` and the whole tone to 16 bits at one exponent.
+* Above a condition number of about 10\ :sup:`6` the output is not the
+  inverse and carries no flag. The root's error from below keeps the
+  cancelled pivots positive, so no pivot is clamped. No generated case lies
+  between 10\ :sup:`5` and 1.5 x 10\ :sup:`6`, so the threshold is
+  bracketed rather than found (record "Accuracy of the root and the
+  inverse").
 * The timing models are of mode ``func``. Shift is timed on the netlist with
   its extraction and ``minv_shift.sdc``.
 

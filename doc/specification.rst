@@ -216,6 +216,32 @@ alone. The imaginary part of a diagonal is exactly zero on the chain.
 The path holds four dependent multiplies: Y0 Y0, M Y0SQ, Y0 W, and then the
 lane's scaling of the first element of row k by r.
 
+The error of r is measured over every positive normalized pivot (both
+parities of q and all 2\ :sup:`22` mantissas) against the exact
+2\ :sup:`23` / sqrt(F), in units of the last place of Y1 (2\ :sup:`-23` of
+1 / sqrt(F)). The figures are listed below.
+
+============================= ============ ============
+Figure                        q even       q odd
+============================= ============ ============
+Largest error below exact     55.95 ulp    42.65 ulp
+Largest error above exact     0.62 ulp     0.58 ulp
+Mean error                    -7.17 ulp    -5.29 ulp
+Largest relative error        6.77e-6      7.32e-6
+Bits of accuracy              17.17        17.06
+============================= ============ ============
+
+The root is accurate to 17.06 bits (largest relative error 7.32e-6, at the
+high end of seed interval 135). The Newton-Raphson step squares the seed's
+relative error of up to 2.2e-3 and approaches the root from below, so Y1 is
+never more than 0.62 ulp above the exact value, and the error grows toward
+both ends of each seed interval. Y1 falls below
+2\ :sup:`22` near F = 4, where norm shifts it left by one bit. ``make
+accuracy`` measures these figures with the reference model and fails above
+56 ulp or 7.33e-6, and ``make rsqrt-sweep`` runs the unit against the model
+on the same 8,388,608 inputs, bit for bit (run record "Accuracy of the root
+and the inverse").
+
 3.5 Feeder
 ----------
 
@@ -290,8 +316,18 @@ Flags are carried on every chain value and ORed by every lane operation, so
 a clamp or saturation anywhere in a tone reaches the output of that tone.
 A legal positive-definite input can have an inverse near 2\ :sup:`105` of
 its input scale (A = B\ :sup:`H` B with B = I - 181 N, N the superdiagonal
-shift). The 12-bit chain exponent holds it, and the 8-bit output exponent
-saturates it with the flag rather than wrapping.
+shift). The 12-bit chain exponent can hold such a value, and the 8-bit
+output exponent saturates a value above its range with the flag rather than
+wrapping. The chain does not reach that inverse, however. The matrix has a
+condition number far above 10\ :sup:`6`, and the pivots left after
+cancellation are set by the 16-bit entries and by the root's error of
+section 3.4, which lies below the exact root by up to 56 units in the last
+place and above it by less than one, so they stay positive
+and much larger than the exact ones. The tones of this form leave the block
+with output exponents of 2 down to -29 and no flag, far from the exact
+inverse. Above a condition number of about 10\ :sup:`6` the output is
+therefore not the inverse and carries no flag (record "Accuracy of the root
+and the inverse").
 
 4. Tile
 =======

@@ -1,0 +1,321 @@
+====================================
+Accuracy of the root and the inverse
+====================================
+
+1 Runs
+======
+
+The reciprocal square root was measured with the reference model over every
+positive normalized pivot, and the unit's RTL was run against the model over
+the same inputs. The inverse was measured over the generated cases of
+``tests/cases``, whose outputs the RTL matches bit for bit in the bench. The
+scripts are ``model/accuracy.py`` and the sweep testbench
+``tests/unit/minv_tile_rsqrt_sweep_tb.sv``, and the targets are in
+``tests/accuracy.mk``. The runs were made on 4999d0f with these files not yet
+committed, with four threads, before the make include was read by the
+Makefile, so each target was called through the include itself:
+
+::
+
+    make -f tests/accuracy.mk BUILD=build/acc/final THREADS=4 accuracy
+    make -f tests/accuracy.mk BUILD=build/acc/final THREADS=4 rsqrt-sweep
+    make -f tests/accuracy.mk BUILD=build/acc/final THREADS=4 accuracy-bad
+
+From the Makefile the same targets are ``make accuracy``, ``make
+rsqrt-sweep`` and ``make accuracy-bad``, with the tables in
+``build/accuracy``. Their run times from an empty folder are listed below.
+
+============== ========== ==========================================================
+Target         Time       Work
+============== ========== ==========================================================
+accuracy       17 s       model over 8,388,608 pivots, expected results, 330 cases
+rsqrt-sweep    16 s       unit compiled and run on 8,388,608 pivots
+accuracy-bad   32 s       bad seed in the model (twice) and in a copy of the unit
+============== ========== ==========================================================
+
+No ECO or derivative patch touches ``minv_tile_rsqrt.sv``, so the unit of
+release 1.1 and of release 2.0 is the one measured here.
+
+2 Reciprocal square root
+========================
+
+2.1 Method
+----------
+
+Input n of the sweep has q parity n[22], mantissa {1, n[21:0]} and exponent
+{n[10:0], parity}, so the 2\ :sup:`23` inputs hold both parities of q and
+every mantissa, spread over the whole exponent range, with the clamp and
+saturation flags taken from n[11] and n[12]. The model's result gives Y1
+exactly, since norm only shifts it left. The error is Y1 - 2\ :sup:`34` /
+sqrt(M) in units of the last place of Y1 (2\ :sup:`-23` of 1 / sqrt(F)), and
+the relative error is that error over the exact value.
+
+The exact value is computed in doubles, where the square root and the
+division round once each, so it lies within 2\ :sup:`-29` ulp of the true
+value. The integer reference floor(2\ :sup:`74` / sqrt(M)) / 2\ :sup:`40`
+(``math.isqrt``) confirms it on the 64 largest errors in ulps, the 64
+largest relative errors and every 4,099th input.
+
+2.2 Figures
+-----------
+
+The error of the unit over every input is listed below.
+
+====== ========= ========= ========= ========== =========== ========== ======
+q      Inputs    Max ulp   Min ulp   Mean ulp   Mean abs    Max rel    Bits
+====== ========= ========= ========= ========== =========== ========== ======
+even   4,194,304 +0.621    -55.947   -7.174     7.197       6.773e-6   17.172
+odd    4,194,304 +0.581    -42.652   -5.294     5.321       7.322e-6   17.059
+all    8,388,608 +0.621    -55.947   -6.234     6.259       7.322e-6   17.059
+====== ========= ========= ========= ========== =========== ========== ======
+
+The root is accurate to 17.06 bits. The seed's relative error reaches
+2.2e-3 at the ends of its intervals, and the Newton-Raphson step leaves
+about -1.5 times its square, so Y1 stays below the exact value apart from
+rounding (at most 0.62 ulp above it). The share of inputs in each band of
+error is given below.
+
+============== ========== =========
+Error (ulp)    Inputs     Share
+============== ========== =========
+0 to 0.5       1,462,669  17.44%
+0.5 to 1       725,576    8.65%
+1 to 2         932,702    11.12%
+2 to 4         1,277,961  15.23%
+4 to 8         1,626,386  19.39%
+8 to 16        1,509,359  17.99%
+16 to 32       752,690    8.97%
+32 to 64       101,265    1.21%
+64 and above   0          0%
+============== ========== =========
+
+The error grows toward both ends of each seed interval. The next table gives
+the largest error in each eighth of the interval, by m[14:12].
+
+====== ====== ====== ====== ====== ====== ====== ====== ======
+q      0/8    1/8    2/8    3/8    4/8    5/8    6/8    7/8
+====== ====== ====== ====== ====== ====== ====== ====== ======
+even   53.27  31.63  16.03  5.76   6.60   17.29  34.01  55.95
+odd    42.65  25.88  13.32  5.59   6.24   14.55  26.51  42.13
+====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The largest relative errors of each parity lie at the high ends of seed
+intervals 3 and 135. The worst inputs are listed below.
+
+====== ======== ===== ====== ========= ================= ========= ==========
+q      m        Index Seed   Y1        Exact             Ulp       Relative
+====== ======== ===== ====== ========= ================= ========= ==========
+even   41fffc   3     2021   8260478   8260533.947258    -55.947   -6.773e-6
+even   41fffb   3     2021   8260479   8260534.902151    -55.902   -6.767e-6
+odd    43fff9   135   1408   5754500   5754542.132758    -42.133   -7.322e-6
+odd    43fff3   135   1408   5754504   5754546.006621    -42.007   -7.300e-6
+====== ======== ===== ====== ========= ================= ========= ==========
+
+Near F = 4, Y1 falls below 2\ :sup:`22` (the smallest is 4,194,298), and
+norm shifts it left by one bit. ``make accuracy`` fails if the largest error
+exceeds 56 ulp or 7.33e-6, the figures of the Lethem-MINV Specification,
+section 3.4.
+
+2.3 Unit against the model
+--------------------------
+
+The model writes its result for each of the 8,388,608 inputs to
+``rsqrt_expected.hex``, and the sweep testbench drives the unit with the
+same inputs, one a cycle with a gap about one cycle in sixteen, and compares
+every output bit for bit. The full set runs in 8 seconds, so no sample was
+needed. The run reported:
+
+::
+
+    rsqrt sweep: 8388608 inputs, 0 mismatches, latency 6 cycles
+    RSQRT SWEEP PASS
+
+3 Inverse
+=========
+
+3.1 Method
+----------
+
+Each of the 110 tones was inverted by the model with each of the three
+regularization sets, 330 cases, and the model's output was first checked to
+be that of ``tests/cases/inverse.hex``. X is the output as a full Hermitian
+matrix at its exponent eo, and R is the exact inverse, formed in rationals by
+Gauss-Jordan elimination and rounded to doubles. numpy's double-precision
+inverse agrees with R to 2.5e-15 (relative Frobenius) in every case below a
+condition number of 1e6, and the tables give that distance as "double". The
+figures are defined as follows.
+
+============ ==============================================================
+Figure       Definition
+============ ==============================================================
+frob         \|X - R\|\ :sub:`F` / \|R\|\ :sub:`F`
+entry        max\ :sub:`ij` \|X\ :sub:`ij` - R\ :sub:`ij`\| / max\ :sub:`ij` \|R\ :sub:`ij`\|
+lsb          max\ :sub:`ij` \|X\ :sub:`ij` - R\ :sub:`ij`\| / 2\ :sup:`eo`, in output LSBs
+condition    \|A\|\ :sub:`2` \|A\ :sup:`-1`\|\ :sub:`2` of the matrix that R inverts
+============ ==============================================================
+
+The error is given against two matrices: the regularized matrix as the feeder
+stores it (16-bit entries at the tone exponent T, Lethem-MINV Specification,
+section 3.5), and G + diag(L 2\ :sup:`X`) in exact arithmetic. The first
+measures the chain and the collector, and the second adds the feeder's
+rounding. Per-entry relative error is not given, since an entry far below the
+largest keeps only the bits left to it at the common output exponent.
+
+Thirteen cases are left out of the tables. They carry the pivot and
+saturation flags, because their matrix is singular (6 cases) or indefinite
+(7 cases) and a pivot was clamped, so their output is flagged rather than an
+inverse.
+
+3.2 Against the stored matrix
+-----------------------------
+
+The block's error against the inverse of the matrix that the feeder stored
+is listed below, by that matrix's condition number.
+
+=============== ===== ========= ========= ========= ========= ======== =======
+Condition       Cases Frob med  Frob max  Entry med Entry max Lsb max  Double
+=============== ===== ========= ========= ========= ========= ======== =======
+below 1e1       104   4.18e-5   9.91e-5   2.48e-5   3.85e-5   1.00     2.7e-16
+1e1 to 1e2      145   4.34e-5   1.35e-4   2.48e-5   5.96e-5   1.03     1.8e-15
+1e2 to 1e3      21    5.84e-5   1.48e-4   2.72e-5   1.45e-4   3.18     2.4e-15
+1e3 to 1e4      20    7.41e-5   1.53e-4   2.98e-5   3.79e-5   1.00     3.4e-16
+1e4 to 1e5      18    3.59e-5   8.28e-5   3.05e-5   3.73e-5   1.00     2.3e-16
+1e5 to 1e6      0
+1e6 to 1e9      4     3.00e+7   6.00e+7   3.00e+7   6.00e+7   2.2e+4   5.3e-11
+1e9 and above   5     1.00      1.00      1.00      1.00      1.0e+31  1.0
+=============== ===== ========= ========= ========= ========= ======== =======
+
+Up to a condition number of 1e5 the output rounding bounds the error. The
+largest result is rounded from 24 to 16 bits, so the output LSB is
+2\ :sup:`-14` to 2\ :sup:`-15` of the largest entry, and 304 of the 308 cases
+lie within 1 LSB everywhere, three within 1.03 LSB and one (tone 2, set 0,
+condition 120) within 3.18 LSB. The same cases through a variant of the model
+whose root is correctly rounded give the same largest Frobenius error
+(1.53e-4), so the root's 17 bits do not show there.
+
+The nine cases at 1e6 and above have no flag, and their output is not the
+inverse. They are the cancelling pivot pairs (tones 106 to 109) and
+A = B\ :sup:`H` B with B = I - 181 N or I - 181j N (tones 64 to 67), whose
+pivot updates cancel to a few bits. The exact inverse of tone 64 has its
+largest entry at 2\ :sup:`105.0`, which eo = 90 would hold, and the block
+sends it at eo = 2 with no flag. The root's error, about -7e-6 relative and always
+below, shrinks \|u\|\ :sup:`2` and leaves each cancelled pivot too large but
+positive. With the correctly rounded root, eight of the nine clamp a pivot
+and carry the pivot flag, and tone 64 at set 0 stays wrong. The next table
+gives the nine cases in both forms.
+
+====== ==== ========== =========== ====== ============ ======
+Tone   Set  Condition  Frob (unit) Flag   Frob (round) Flag
+====== ==== ========== =========== ====== ============ ======
+64     0    1.34e+36   1.00        none   1.00         none
+65     0    1.34e+36   1.00        none   flagged      pivot
+65     1    1.34e+36   1.00        none   flagged      pivot
+66     0    1.34e+36   1.00        none   flagged      pivot
+67     0    1.34e+36   1.00        none   flagged      pivot
+106    0    1.52e+06   6.00e+7     none   flagged      pivot
+107    0    1.52e+06   6.00e+7     none   flagged      pivot
+108    0    1.91e+06   1.28e+2     none   flagged      pivot
+109    0    1.91e+06   1.28e+2     none   flagged      pivot
+====== ==== ========== =========== ====== ============ ======
+
+3.3 Against the exact regularized matrix
+----------------------------------------
+
+The block's error against the inverse of G + diag(L 2\ :sup:`X`) is listed
+below, by that matrix's condition number.
+
+=============== ===== ========= ========= ========= ========= ======== =======
+Condition       Cases Frob med  Frob max  Entry med Entry max Lsb max  Double
+=============== ===== ========= ========= ========= ========= ======== =======
+below 1e1       104   4.43e-5   1.85e-2   3.05e-5   3.43e-2   1.1e+3   2.9e-16
+1e1 to 1e2      145   1.56e-4   1.01e-1   1.94e-4   1.48e-1   4.2e+3   2.5e-15
+1e2 to 1e3      21    6.53e-3   3.54e-2   4.39e-3   5.36e-2   1.1e+3   2.4e-15
+1e3 to 1e4      20    4.81e-2   9.28e-2   3.99e-2   9.47e-2   2.3e+3   2.2e-16
+1e4 to 1e5      17    2.33e-1   2.42e-1   2.33e-1   2.42e-1   1.0e+4   1.8e-16
+1e5 to 1e6      1     6.14e-1   6.14e-1   6.14e-1   6.14e-1   2.6e+4   3.4e-16
+1e6 to 1e9      4     3.00e+7   6.00e+7   3.00e+7   6.00e+7   2.2e+4   5.3e-11
+1e9 and above   5     1.00      1.00      1.00      1.00      1.0e+31  1.0
+=============== ===== ========= ========= ========= ========= ======== =======
+
+The difference between the two tables is the feeder's rounding, which the
+regularization sets show apart. The largest errors by set, below a condition
+number of 1e6, are given below.
+
+==== ======================== ===== ========= ========= ============
+Set  Terms                    Cases Frob med  Frob max  Stored max
+==== ======================== ===== ========= ========= ============
+0    none                     91    4.59e-5   1.48e-4   1.48e-4
+1    2\ :sup:`0` to           107   5.18e-3   6.14e-1   1.53e-4
+     2\ :sup:`20`
+2    2\ :sup:`16` to          110   1.64e-4   1.41e-1   1.35e-4
+     2\ :sup:`20`
+==== ======================== ===== ========= ========= ============
+
+Two steps of the feeder lose the information. A term is rounded at the
+tone's LSB 2\ :sup:`E` before it is added, so a term below it is lost (tone
+66 at set 1, E = 13: user 0's term of 3,125 rounds to 0 against a diagonal of
+8,192, 6.1e-1). A term far above the Gram entries sets the common shift s, and
+every entry of the tone is rounded by s bits, so a small user keeps few bits
+(tone 68 at set 1: user 4's term of about 2\ :sup:`26` sets s = 12, and user
+0's diagonal of 3,126 is stored as 4,096, 2.4e-1). Set 0, which adds nothing,
+shows only the output rounding.
+
+3.4 What bounds the error
+-------------------------
+
+The sources of error, from the largest in the cases above, are listed below.
+
+=============================== =============================================
+Source                          Effect in the cases
+=============================== =============================================
+16-bit entries at one exponent  up to 6.1e-1 against G + diag(L 2\ :sup:`X`),
+and the term rounded at E       where terms differ widely from the Gram
+                                entries (sets 1 and 2)
+Output rounding to 16 bits at   4e-5 median, 1.5e-4 largest (frob), within
+one exponent                    1 output LSB in 304 of 308 cases
+Seed and one Newton step        invisible below a condition number of 1e5;
+(7.3e-6 relative, from below)   hides the clamp of a cancelled pivot above
+                                1e6, so the output is wrong without a flag
+24-bit chain arithmetic         below the output rounding up to a condition
+                                number of 1e5; tone 64 (1.3e36) stays wrong
+                                with the correctly rounded root
+=============================== =============================================
+
+No case without a flag saturated the 12-bit chain exponent, since that sets
+the saturation flag.
+
+4 Bad inputs
+============
+
+Seed entry 3 (q even, F from 1.0234) was raised from 2,021 to 2,022, in the
+model with ``--seed-change 3=2022`` and in a copy of the unit made by sed in
+the build folder. ``make accuracy-bad`` passes only where each run fails with
+the message shown.
+
+================================ ============================================================
+Run                              Message
+================================ ============================================================
+Model, figures                   ``FAIL rsqrt: largest error 85.083 ulps, above the stated 56.0``
+Model, recorded cases            ``FAIL inverse: 2 cases differ from tests/cases/inverse.hex, first tone 2 set 0``
+Copy of the unit, sweep          ``rsqrt sweep: 8388608 inputs, 32063 mismatches`` and
+                                 ``RSQRT SWEEP FAIL``
+================================ ============================================================
+
+The script's own consistency checks were each seen to fail once on an edited
+input in a scratch run: a flag bit flipped in a result (flags not passed
+through), an exponent bit flipped (result exponent off the expected grid), an
+imaginary bit set (nonzero imaginary part), the low bit set on a result that
+norm shifted (Y1 lost bits in normalization), the integer reference offset by
+2\ :sup:`-28` (double reference off), and a short ``gram.hex`` (tests/cases
+do not match their catalog). The sweep testbench refuses a short file of
+expected results.
+
+5 Not checked
+=============
+
+The sweep covers positive normalized pivots only. Zero and negative pivots,
+which the unit clamps, are covered by the ``rsqrt`` unit test. The inverse
+figures hold for the 110 generated tones, which are chosen for coverage, not
+for a channel's statistics, and no case lies between condition numbers of
+1e5 and 1.5e6, so the point where the output stops being the inverse is
+bracketed, not found.
