@@ -332,6 +332,10 @@ include flow/minv_eco1/eco.mk
 include flow/minv_eco1/bench.mk
 include flow/minv_x2/bench.mk
 include tests/bench/checks.mk
+include flow/minv_x2/checks_bad.mk
+include flow/minv_x2_tile/checks_bad.mk
+include tests/proofs/top_proofs.mk
+include tests/accuracy.mk
 
 # The top that is signed off and handed off: ECO 1 on release 1.0's layout,
 # or the derivative's own top
@@ -554,8 +558,9 @@ SIGNOFF_JOBS ?= 8
 # early sign-off. Every step of a lane waits for the one before.
 .PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-eco1-bench ci-early-tile ci-early-top
 CI_SIMULATION := ci-bench ci-eco1-bench bench-checks-eco1 eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
-CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top
-CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
+CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top \
+		 accuracy rsqrt-sweep accuracy-bad tile-proofs tile-proofs-bad tile-checks-bad
+CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad top-checks-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
 CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT) $(CI_X2)
 
 ci:
