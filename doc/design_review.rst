@@ -66,7 +66,12 @@ from the review of the plan's section on the two-lane derivative
        ``inv_tuser`` has an 8-bit exponent, a pivot flag and a saturation
        flag, and the model saturates with the flag.
      - ``+test=pivots``, with that matrix at E = 0, 13 and 31, diagonal
-       cases at both ends of E, and clamped pivots
+       cases at both ends of E, and clamped pivots. The accuracy record
+       ("Accuracy of the root and the inverse") shows that the chain does
+       not reach this inverse: these tones leave with output exponents of
+       2 down to -29 and no flag, so above a condition number of about
+       10\ :sup:`6` the output is not the inverse and carries no flag
+       (specification section 3.8). This stays open as a limit
    * - R6
      - With one free output slot and the chain empty, a credit that counts
        only launched tones lets the launcher send tones into a full output
@@ -81,7 +86,13 @@ from the review of the plan's section on the two-lane derivative
        staging buffer is overwritten.
      - medium
      - The collector stages two tones, counted in the top's estimate.
-     - ``+test=workload``
+     - ``+test=workload``, and the collector margin check bound into the
+       collector in every run of the bench of ``minv_eco1`` and of
+       ``minv_x2`` (``make bench-checks``), which fails a run when a tile's
+       first beat into a buffer comes before the read of its entry for the
+       tone before or before the buffer's clear. Tile 7 keeps 83 cycles at
+       one lane and 4 at two; ``make collector-margin-bad`` fails on a
+       write-out five cycles late (record "Release 2.1: test closure")
    * - R8
      - The mean gap between accepted matrices counts the rings filling, so a
        design with an 80-cycle interval reads 58 cycles over 200 matrices.
