@@ -98,6 +98,12 @@ byte those of run 25. Run 27 rebuilds release 1.1 from a clean checkout of
 the same commit through ``make signoff`` with the release bars (record
 "Two-lane derivative: layout and closure").
 
+Runs 28 and 29 are release 2.1 at commit 9574fa0, which changes no RTL and
+no layout: ``make signoff-x2`` and ``make signoff`` with the release bars
+from clean clones, SIGNOFF PASS at all four levels, nine own checks passed,
+and every final DEF byte for byte that of runs 26 and 27 (record "Release
+2.1: test closure").
+
 Two records stand beside the table, since their runs judge the RTL and the
 testbench rather than a layout: "Top synthesis by unit" (the frozen RTL's top
 synthesized once more and counted by unit) and "Mutants at the top level"

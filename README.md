@@ -119,12 +119,13 @@ Open:
 * The SRAM has a typical timing view only, and sign-off adds the limits'
   3 mW to each SRAM's Liberty power, so the SRAM paths, the top's power
   (163.2 mW) and its drop are estimates.
-* The reciprocal square root is accurate to about 17 bits; no run measures
-  it.
+* Above a condition number of about 10^6 the output is not the inverse
+  and carries no flag (section "Release 2.1"). The root is accurate to
+  17.06 bits, now measured.
 * Mutants 96 and 109 of the control logic survive the patched bench, as
-  they did release 1.0's (18 of 20 caught, bar 70%): 96 needs a tone whose tile-0 result has a zero low
-  word, which no case holds, and 109 is likely equivalent, but its proof did
-  not finish.
+  they did release 1.0's (18 of 20 caught, bar 70%). For 96 no legal case
+  was found, and its condition is now a bound check. The bounded search for
+  109 is undecided (section "Release 2.1").
 * The ECO stage's own timing read the ECO's hold end 3.2 ps better than
   sign-off (+9.2 against +6.0 ps).
 
@@ -220,15 +221,51 @@ Open:
 * The SRAM paths, the top's power and its drop rest on the SRAM's
   typical-only view and the 3 mW an SRAM, as in release 1.x, so they are
   estimates.
-* Mutants stand exactly at the bar at both levels (26 of 30); the survivors
-  (top 3, 11, 22, 29, 97, 102; tile 9, 15, 16, 29, 90, 99) are argued
-  unreachable or equivalent in the bench record, and only mutants 9 and 97
-  were checked by a model search.
+* Mutants stand exactly at the bar at both levels (26 of 30). Release 2.1
+  checks each survivor's condition in every run of the checked bench, but
+  none was killed (section "Release 2.1").
 * At two lanes every tile queue fills to its last entry, and the collector's
   tone buffers keep 4 cycles between the read of tile 7's entry and its
-  overwrite, measured once by a probe that no run repeats.
+  overwrite, now checked in every run (section "Release 2.1").
 * The top's setup margin is +26.1 ps, on the same `inv_tready` path that
   had +77.6 ps in release 1.x.
+
+## Release 2.1: test closure
+
+Release 2.1 is commit 9574fa0. It changes no RTL and no layout. From clean
+clones of it beside the locked files with empty build folders, `make
+signoff-x2 THREADS=8 SIGNOFF_ARGS=--release` (run 28) gave SIGNOFF PASS for
+`minv_x2_tile` and `minv_x2`, and `make signoff THREADS=8
+SIGNOFF_ARGS=--release` (run 29) gave SIGNOFF PASS for `minv_tile` and
+`minv_eco1`. Both printed `signoff-checks: 9 passed, 0 failed`, and every
+final DEF is byte for byte that of runs 26 and 27. CI passed 34 of 34
+steps at that commit (record `runs/release21.rst`).
+
+Closed:
+
+* The collector margin is checked in every run of the checked bench
+  (`make bench-checks`), which runs the sign-off bench with checks bound
+  into the RTL: 4 cycles at tile 7 and 5 after the clear at two lanes, 83
+  and 84 at one. A write-out five cycles late fails it
+  (`collector-margin-bad`).
+* The root is accurate to 17.06 bits (55.95 ulp, 7.32e-6), measured over
+  every pivot, and the RTL unit equals the model on all 8,388,608 inputs.
+  The inverse is within 1.5e-4 relative Frobenius error up to a condition
+  number of 10^5 (record `runs/accuracy.rst`).
+* Each surviving mutant's argument is a bound check that holds in every
+  run, each seen to fail on its own bad input. Mutant 15 of the tile is
+  proved equivalent by the project's own proof.
+
+Open:
+
+* Sign-off refuses a bench that reaches inside the design, so the bound
+  checks run only in the checked bench. The recorded sign-offs do not carry
+  the margin figure, and the checks count for no mutant.
+* Mutant figures are unchanged: `minv_x2` 26 of 30 / 18 of 20, `minv_x2_tile`
+  26 / 18, `minv_eco1` 26 / 18, `minv_tile` 27 / 18. No legal case was found
+  for any survivor. Mutant 109's bounded search is undecided.
+* Above a condition number of about 10^6 the output is not the inverse and
+  carries no flag (specification section 3.8, corrected).
 
 ## Test command
 
@@ -246,7 +283,10 @@ levels. A third lane runs the two-lane derivative's steps: lock, design
 and bench of `minv_x2` and `minv_x2_tile` under sign-off, its unit tests and
 smoke run at two lanes, the bad inputs of its store and queue assertions, of
 one lane and of ECO 1 taken out, and the early sign-off of its placed tile
-and of its synthesized top on the routed tile's views. The three lanes run
+and of its synthesized top on the routed tile's views. Since release 2.1
+CI also runs the checked bench at one and two lanes with the bad inputs of
+its bound checks, the accuracy targets (`make accuracy rsqrt-sweep
+accuracy-bad`) and the tile's proofs (`make tile-proofs tile-proofs-bad`). The three lanes run
 side by side with up to four threads each. It prints one line per step and
 closes with `ci: N passed, N failed`. The derivative's coverage and mutants
 run only in `make signoff-x2` (and by hand in `make x2-coverage-mutants`),
@@ -261,14 +301,16 @@ of the routed netlists, the four-state reset run on the routed netlists, flat
 timing, the SLVT share of each level's final netlist, the bit-slice sites of
 the routed tile, the floorplan and scan check of both final databases (barred
 cells included), the static drop of each rail summed over both levels, and
-the clock reports of both levels. `make signoff-tile` runs the tile's sign-off
-alone.
+the clock reports of both levels, and the checked bench (`make
+bench-checks`), which runs every run of the top's sign-off bench with the
+checks of `tests/bench` bound into the RTL. `make signoff-tile` runs the
+tile's sign-off alone.
 `make handoff` writes every view of both levels for chip integration into
 `build/handoff` from a signed-off build and checks the top's abstract and
 timing models, as "Lethem-MINV Integration Notes" describes.
 `make signoff-x2` builds the two-lane derivative's tile and top to GDS from
 its own sources, runs the command at `minv_x2_tile` and then at `minv_x2`,
-and runs the same eight checks on the derivative's databases; `make
+and runs the same checks on the derivative's databases; `make
 handoff-x2` writes its views into `build/handoff_x2`. `make DERIVATIVE=x2`
 runs any other target of the flow on the derivative.
 
