@@ -59,6 +59,12 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
     (release 1.1
     rebuilt)
 27  x2_closure        top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
+28  release21         x2     x2      sign-off         +35.3    0          +10.1  --        0     10,788
+    (release 2.1)     tile
+28  release21         x2 top x2      sign-off         +26.1    0          +5.4   --        0     121,905
+29  release21         tile   49cd6f5 sign-off         +34.4    0          +9.8   --        0     7,356
+    (release 2.1)
+29  release21         top    eco1    sign-off         +77.6    0          +5.6   --        0     88,811
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -103,6 +109,17 @@ no layout: ``make signoff-x2`` and ``make signoff`` with the release bars
 from clean clones, SIGNOFF PASS at all four levels, nine own checks passed,
 and every final DEF byte for byte that of runs 26 and 27 (record "Release
 2.1: test closure").
+
+The sign-off command keeps its record of each level's main figures in
+``runs/signoff.csv``, one row for each level and figure with no run column,
+and holds every release run to it within 2%. The rows of ``minv_x2_tile`` and
+``minv_x2`` were written from run 25, those of ``minv_eco1`` from run 23 and
+those of ``minv_tile`` from runs 12 and 21. Every figure of these four levels
+in the reports of runs 28 and 29, rounded to the file's six digits, equals
+its row (60 of 60), and the record checks of both runs passed with no figure
+missing, so the file already holds the rows of release 2.1's runs and was not
+written again. The rows of ``minv`` are those of release 1.0's top (run 21),
+which release 2.1 did not sign off again.
 
 Two records stand beside the table, since their runs judge the RTL and the
 testbench rather than a layout: "Top synthesis by unit" (the frozen RTL's top
