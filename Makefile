@@ -559,7 +559,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-eco1-bench ci-early-tile ci-early-top
 CI_SIMULATION := ci-bench ci-eco1-bench bench-checks-eco1 eco1-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top \
-		 accuracy rsqrt-sweep accuracy-bad tile-proofs tile-proofs-bad tile-checks-bad
+		 accuracy rsqrt-sweep accuracy-bad tile-proofs tile-proofs-bad top-proofs-bad tile-checks-bad
 CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad top-checks-bad x2-lanes-bad x2-enable-bad ci-early-x2-tile ci-early-x2-top
 CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT) $(CI_X2)
 

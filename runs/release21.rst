@@ -16,8 +16,8 @@ Run    Commit     What ran
                   clean clone beside the locked files, with an empty build
                   folder (release 2.1, two-lane derivative)
 29     9574fa0    ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a
-                  second clean clone, with an empty build folder (release
-                  1.1 rebuilt at release 2.1)
+                  second clean clone beside the locked files, with an empty
+                  build folder (release 1.1 rebuilt at release 2.1)
 ====== ========== ============================================================
 
 Run 28 gave SIGNOFF PASS for ``minv_x2_tile`` (28 passed) and ``minv_x2``
@@ -165,6 +165,51 @@ eco1 109    collector: ``phase == ROUND``      Bounded miter search of the colle
                                                write. Survives
 =========== ================================== ==================================================
 
+After release 2.1, the miter of mutant 109 was seen to fail on two bad
+inputs. Each is the mutated copy with one more edit, given to the script in
+``MUTANT_EDIT``. The miter's clock toggles at every solver step, so a cycle
+is two steps.
+In the first, the copy starts its write-out once any tile has finished a
+tone, not all eight. Tile 7 finishes after two beats, so the bank requests
+differ early. ``make top-proofs-bad`` runs it to a bound of 12 cycles with
+a time limit of 120 s and passes only on a failed assertion. It failed in
+35 s at step 10 on the comparison of bank requests (line 44 of the miter):
+
+::
+
+    summary:   failed assertion top_select_go_miter._witness_.check_assert_miter_sv_44_7031 at miter.sv:44.7-44.44 step 10
+    DONE (FAIL, rc=2)
+
+The second bad input inverts bit 0 of the copy's position value, so every
+bank write carries one wrong data bit. It tests the comparison of write
+data, which the miter makes only on a write. It takes 5 minutes, so it ran
+once, outside CI:
+
+::
+
+    make top-proofs-bad TOP_PROOF_BAD_EDIT='s/(assign position_value = .*);/\1 ^ 1;/' \
+      TOP_PROOF_BAD_DEPTH=30 TOP_PROOF_BAD_TIMEOUT=500 TOP_PROOFS=build/proofs/top_data
+
+It failed at step 52, the first bank write, on the comparison of write data
+(line 47):
+
+::
+
+    summary:   failed assertion top_select_go_miter._witness_.check_assert_miter_sv_47_7039 at miter.sv:47.23-47.54 step 52
+
+``make top-proof-select-go-bmc`` was run again on the real mutant (48
+cycles, time limit 600 s). It found no difference in steps 0 to 51 within
+193 s and was still solving step 52 when the time limit stopped it with
+``DONE (TIMEOUT, rc=8)``. The search therefore stays undecided from the
+first bank write on, and mutant 109 still survives.
+
+Two faults of the script were found and fixed. Its check that the mutation
+was applied was a negated command, which ``set -e`` does not act on, and is
+now a test that exits. The mutated copies of the three runs above carry the
+mutation. The replay of a counterexample through the SMT solver did not end
+before the time limit of 120 s on the first bad input, so counterexamples
+are now replayed in SBY's simulation (``vcd_sim``).
+
 4.3 Tile
 --------
 
@@ -237,6 +282,8 @@ tile-checks-bad-equal           tile 7 leaves reset a cycle early            til
 tile-checks-bad-length          tile resets five cycles short                reset stage low for one cycle
 tile-proofs-bad                 bit 23 stuck in place of bit 17; seed        PROOF FAIL: minv_tile_rsqrt; inputs give
                                 entry 255 set to 300                         a refined root below 2^21
+top-proofs-bad                  mutant 109's copy starts its write-out       failed assertion top_select_go_miter
+                                once any tile has finished a tone            (bank requests, step 10)
 =============================== ============================================ ==========================================
 
 5 Accuracy
@@ -269,9 +316,10 @@ with run 28 running beside it. The new steps are ``bench-checks-eco1``,
   so the recorded sign-offs do not carry the margin figure and the checks
   count for no mutant. They run in the checked bench, in CI and in both
   release targets.
-* Mutant 109's bounded search is undecided, and its relaxed miter, which
-  compares write data only on writes, was not seen to fail on a bad input.
-  The unbounded proof was not run.
+* Mutant 109's bounded search is undecided from step 52, its first bank
+  write. Its miter failed on both bad inputs of section 4.2, but only the
+  first runs in CI, and ``top-proofs-bad`` has not yet run in a full CI
+  pass. The unbounded proof was not run.
 * No new search for a case of mutants 96 and 97 was run; the earlier
   search of 131,061 pairs found none.
 * The store peaks of the occupancy check are measured in the bench runs,

@@ -18,12 +18,19 @@ mode=$3
 depth=$4
 mkdir -p "$folder"
 
-# Mutated copy; SELECT_GO gives another expression for the bad input
+# Mutated copy. SELECT_GO gives another expression, and MUTANT_EDIT one more
+# sed edit of the copy, for a bad input.
 select_go=${SELECT_GO:-"1'b1 \& (step != 5'd18)"}
 sed -E -e 's/^module minv_collector /module minv_collector_mutant /' \
   -e "s/assign select_go = \(phase == ROUND\) & \(step != 5'd18\);/assign select_go = $select_go;/" \
+  -e "${MUTANT_EDIT:-}" \
   "$rtl/minv_collector.sv" > "$folder/minv_collector_mutant.sv"
-! grep -q "assign select_go = (phase == ROUND) & (step != 5'd18);" "$folder/minv_collector_mutant.sv"
+
+# A negated command does not stop the script under set -e
+if grep -q "assign select_go = (phase == ROUND) & (step != 5'd18);" "$folder/minv_collector_mutant.sv"; then
+  echo "top_select_go.sh: select_go left unchanged" >&2
+  exit 1
+fi
 
 # Clock gate cell: a latch open while the clock is low, as the kit's cell
 cat > "$folder/icg_model.sv" <<'VERILOG'
@@ -95,10 +102,13 @@ depth $((2 * depth + 4))" ;;
   *)     echo "top_select_go.sh: mode bmc or prove" >&2; exit 1 ;;
 esac
 
+# A counterexample is replayed in simulation, because the SMT replay of a
+# 5-cycle trace ran past a time limit of two minutes.
 cat > "$folder/select_go.sby" <<SBY
 [options]
 $options
 multiclock on
+vcd_sim on
 timeout ${PROOF_TIMEOUT:-900}
 
 [engines]
