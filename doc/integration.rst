@@ -443,16 +443,46 @@ The block's limits that bear on integration are listed below.
 * Over the generated cases, the inverse is within 1.5e-4 relative Frobenius
   error of the exact inverse of the matrix as the feeder stores it, and
   within one output LSB in 304 of 308 cases, up to a condition number of
-  10\ :sup:`5`. The 16-bit output bounds it. Against G + diag(L 2\ :sup:`X`)
-  the error is larger where the regularization terms differ widely from the
-  Gram entries (up to 6.1e-1), because the feeder rounds each term at
-  2\ :sup:`E` and the whole tone to 16 bits at one exponent.
+  10\ :sup:`5`. In those cases the 16-bit output bounds it. Against
+  G + diag(L 2\ :sup:`X`) the error is larger where the regularization terms
+  differ widely from the Gram entries (up to 6.1e-1), because the feeder
+  rounds each term at 2\ :sup:`E` and the whole tone to 16 bits at one
+  exponent.
 * Above a condition number of about 10\ :sup:`6` the output is not the
   inverse and carries no flag. The root's error from below keeps the
   cancelled pivots positive, so no pivot is clamped. No generated case lies
   between 10\ :sup:`5` and 1.5 x 10\ :sup:`6`, so the threshold is
   bracketed rather than found (record "Accuracy of the root and the
   inverse").
+* The regularization terms set the condition number of the stored matrix,
+  and with it the error. With E the Gram packet's exponent, d\ :sub:`max`
+  its largest real diagonal part times 2\ :sup:`E`, t\ :sub:`max` the
+  largest term and the packet H\ :sup:`H` H rounded to its 16-bit parts,
+  every term L\ :sub:`k` 2\ :sup:`X`\ :sub:`k` must meet
+  t\ :sub:`k` >= r (max(d\ :sub:`max`, 2\ :sup:`E+14`) + t\ :sub:`max`).
+  With one term t for every user and a packet at full scale, the rule reads
+  t >= r d\ :sub:`max` / (1 - r). The two thresholds below are measured by
+  ``make accuracy``, which fails if a case or a random packet that meets a
+  threshold carries a flag or exceeds its row.
+
+  ====== ================ ==================== ================================
+  r      Common term      Condition bound      Error against the stored matrix
+  ====== ================ ==================== ================================
+  2^-6   d_max / 63       537 (derived)        2.0e-4 (1.93e-4 over 3,952
+                                               random packets)
+  2^-10  d_max / 1023     2^15 (derived)       2.5e-3 (2.46e-3 over 3,966
+                                               random packets, 93 output LSBs)
+  ====== ================ ==================== ================================
+
+  At r = 2\ :sup:`-6` the output rounding bounds the error, as in the
+  generated cases. At r = 2\ :sup:`-10` the error grows with the condition
+  number above about 100, because the root lies below the exact value by up
+  to 7.3e-6 (Lethem-MINV Specification, section 3.4). Of the 330 generated
+  cases, 91 meet r = 2\ :sup:`-10` and 79 meet r = 2\ :sup:`-6`, all in the
+  regularization set with term exponents of 16 to 20, and they lie within
+  1.35e-4. Below r = 2\ :sup:`-10` no bound is derived, and the error is
+  known only from the generated cases (record "Accuracy of the root and the
+  inverse", section 5).
 * The timing models are of mode ``func``. Shift is timed on the netlist with
   its extraction and ``minv_shift.sdc``.
 
@@ -490,8 +520,9 @@ with the file names, manifest and view check of section 2. They are the
 top's merged GDS, netlist, abstract, timing models at SS and FF, extraction
 at SS, TT and FF and constraints of both modes, and the tile's GDS and
 abstract with its netlist, timing models and extraction. The target needs
-sign-off runs of both levels newer than their layouts. It has not been run
-on the derivative yet, so no manifest is given here.
+sign-off runs of both levels newer than their layouts. From the build of
+release 2.0's run it wrote 26 of 26 views, and the view check passed (record
+"Two-lane derivative: layout and closure", section 6).
 
 10.2 Outline and pins
 ---------------------

@@ -7,6 +7,7 @@ import argparse
 import math
 import multiprocessing
 import os
+import random
 import sys
 from fractions import Fraction
 
@@ -14,6 +15,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases as generator  # noqa: E402
 import minv_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -22,6 +24,30 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 # (section 3.4). The run fails when the model does worse than either.
 RSQRT_MAX_ULPS = 56.0
 RSQRT_MAX_RELATIVE = 7.33e-6
+
+# Integrator's rule for the terms: every term at least RULE_THRESHOLD of
+# max(d_max, 2^(E+14)) + t_max, on a packet whose smallest eigenvalue is not
+# below -GRAM_ROUNDING LSBs. A case that meets it must carry no flag, keep the
+# stored matrix within the derived condition bound (inside the 1e5 that the
+# record spans) and keep the record's largest error, 1.53e-4, rounded up.
+RULE_THRESHOLD = 2.0 ** -10
+GRAM_ROUNDING = (1 + 7 * math.sqrt(2)) / 2
+RULE_MAX_CONDITION = 2.0 ** 15
+RULE_MAX_FROBENIUS = 1.6e-4
+
+# Seeded random packets for the rule, rounded Gram matrices of 1 to 12 rows
+# with terms from the rule's edge up to half the bracket, half of them on the
+# edge. They must meet the condition bound and the measured error of their
+# tier. The root's error shows in them above a condition number of about 100,
+# so the error at the rule's threshold is far above the generated cases'. The
+# strict tier, 16 times the threshold, keeps the output rounding's figure.
+# With the threshold at zero the terms reach down to 2^RULE_PACKET_FLOOR of the
+# bracket.
+RULE_PACKETS = 4000
+RULE_PACKET_FLOOR = -30
+RULE_PACKET_MAX_FROBENIUS = 2.5e-3
+RULE_STRICT_FACTOR = 16
+RULE_STRICT_MAX_FROBENIUS = 2.0e-4
 
 # Every positive normalized pivot: both parities of q and every mantissa
 SWEEP_COUNT = 1 << 23
@@ -329,12 +355,78 @@ def errors(block, exact, out_exponent):
     }
 
 
+def rule_terms(case):
+    """Smallest term over max(d_max, 2^(E+14)) + t_max, and the lowest eigenvalue of G in LSBs."""
+    gram = np.zeros((8, 8), dtype=complex)
+    for row in range(8):
+        for col in range(row, 8):
+            re, im = case["entries"][model.entry_index(row, col)]
+            gram[row, col] = re if row == col else complex(re, im)
+            gram[col, row] = gram[row, col].conjugate()
+    terms = [(word & 0xFFFF) * 2.0 ** ((word >> 16) & 0x1F) for word in case["lambdas"]]
+    largest_diagonal = max(gram.real.diagonal()) * 2.0 ** case["exponent"]
+    scale = max(largest_diagonal, 2.0 ** (case["exponent"] + 14))
+    return min(terms) / (scale + max(terms)), float(np.linalg.eigvalsh(gram)[0])
+
+
+def word_at_least(value):
+    """The LAMBDA word with the smallest term not below value, or None."""
+    for exponent in range(32):
+        mant = max(1, math.ceil(value / 2.0 ** exponent))
+        if mant < 1 << 16:
+            return (exponent << 16) | mant
+    return None
+
+
+def rule_packet(index, threshold):
+    """One random packet drawn for the rule, or None where it misses the rule."""
+    rng = random.Random("rule packet %d" % index)
+    rows, span = rng.choice([1, 2, 3, 5, 8, 12]), rng.choice([1, 3, 40, 900, 30000])
+    channel = [[(rng.randint(-span, span), rng.randint(-span, span)) for _ in range(8)] for _ in range(rows)]
+    gram = generator.fit16(generator.gram_of(channel), rng.choice([32767, 32000, 9000, 700, 40, 5]))
+    entries = generator.upper(gram)
+    exponent = rng.randint(0, 31)
+
+    # Terms: the smallest at 2^level of the bracket, the largest up to 2^46
+    diagonal = max(entries[model.entry_index(k, k)][0] for k in range(8)) * 2.0 ** exponent
+    scale = max(diagonal, 2.0 ** (exponent + 14))
+    lowest = math.log2(threshold) if threshold > 0 else RULE_PACKET_FLOOR
+    level = lowest if rng.random() < 0.5 else rng.uniform(lowest, -1)
+    largest = scale * 2.0 ** rng.uniform(level + 1, min(12, 46 - math.log2(scale)))
+    smallest = 2.0 ** level * (scale + largest)
+    terms = [smallest * (largest / smallest) ** rng.random() for _ in range(8)]
+    picks = rng.sample(range(8), 2)
+    terms[picks[0]], terms[picks[1]] = smallest, largest
+    lambdas = [word_at_least(term) for term in terms]
+    if None in lambdas:
+        return None
+    case = {"entries": entries, "exponent": exponent, "lambdas": lambdas}
+    ratio, lowest_eigenvalue = rule_terms(case)
+    if ratio < threshold or lowest_eigenvalue < -GRAM_ROUNDING:
+        return None
+
+    outputs, tuser = model.invert(entries, exponent, lambdas)
+    out_exponent = (tuser & 0xFF) - ((tuser & 0x80) << 1)
+    block = np.array(model.to_complex_matrix(outputs, out_exponent))
+    matrix = np.array([[complex(float(re), float(im)) for re, im in row] for row in stored(case)])
+    eigenvalues = np.linalg.eigvalsh(matrix)
+    cond = eigenvalues[-1] / eigenvalues[0] if eigenvalues[0] > 0 else math.inf
+    frobenius = lsb = math.inf
+    if cond < 1e12:
+        reference = np.linalg.inv(matrix)
+        frobenius = float(np.linalg.norm(block - reference) / np.linalg.norm(reference))
+        lsb = float(np.abs(block - reference).max() / 2.0 ** out_exponent)
+    return {"index": index, "flag": tuser >> 8 & 3, "cond": float(cond), "frobenius": frobenius, "lsb": lsb}
+
+
 def inverse_case(case):
     outputs, tuser = model.invert(case["entries"], case["exponent"], case["lambdas"])
     out_exponent = (tuser & 0xFF) - ((tuser & 0x80) << 1)
     block = np.array(model.to_complex_matrix(outputs, out_exponent))
+    ratio, lowest = rule_terms(case)
     return {"tone": case["tone"], "set": case["set"], "category": case["category"],
             "pivot": tuser >> 8 & 1, "sat": tuser >> 9 & 1, "eo": out_exponent,
+            "term_ratio": ratio, "gram_lowest": lowest,
             "recorded": model.pack_beats(outputs) == case["expected"][1:] and tuser == case["expected"][0],
             "exact": errors(block, regularized(case), out_exponent),
             "stored": errors(block, stored(case), out_exponent)}
@@ -368,12 +460,127 @@ def error_table(rows, key):
     return lines
 
 
-def inverse_tables(threads, change):
+def threshold_name(threshold):
+    if threshold > 0 and math.log2(threshold).is_integer():
+        return "2^%d" % math.log2(threshold)
+    return "%g" % threshold
+
+
+def rule_cases(rows, threshold):
+    return [r for r in rows if r["gram_lowest"] >= -GRAM_ROUNDING and r["term_ratio"] >= threshold]
+
+
+def rule_miss(row):
+    """Why a case that meets the rule lies outside the record, or None."""
+    if row["pivot"] or row["sat"]:
+        return "flagged"
+    if row["stored"] is None or row["exact"] is None:
+        return "singular"
+    if row["stored"]["cond"] > RULE_MAX_CONDITION:
+        return "condition %.2e" % row["stored"]["cond"]
+    if row["stored"]["frobenius"] > RULE_MAX_FROBENIUS:
+        return "frob %.2e" % row["stored"]["frobenius"]
+    return None
+
+
+def rule_summary(rows, threshold):
+    chosen = rule_cases(rows, threshold)
+    tabled = [r for r in chosen if rule_miss(r) not in ("flagged", "singular")]
+    return ("rule: %d of %d cases meet every term >= %s (max(d_max, 2^(E+14)) + t_max), "
+            "%d of them in the tables" % (len(chosen), len(rows), threshold_name(threshold), len(tabled)))
+
+
+def rule_table(rows, threshold):
+    chosen = rule_cases(rows, threshold)
+    lines = ["Rule for the terms: every term >= %s (max(d_max, 2^(E+14)) + t_max), "
+             "lowest eigenvalue of G >= -%.2f LSB." % (threshold_name(threshold), GRAM_ROUNDING)]
+    lines.append(rule_summary(rows, threshold) + ".")
+    lines.append("Terms met on a G below the eigenvalue bound, not counted: %d cases." % len(
+        [r for r in rows if r["gram_lowest"] < -GRAM_ROUNDING and r["term_ratio"] >= threshold]))
+    lines.append("")
+
+    lines.append("%-4s %5s %5s %10s %10s %10s %10s" % (
+        "set", "cases", "meet", "cond max", "frob max", "exact max", "margin"))
+    for index in range(len(LAMBDA_SET_NAMES)):
+        chosen_set = [r for r in chosen if r["set"] == index]
+        listed = [r for r in chosen_set if rule_miss(r) not in ("flagged", "singular")]
+        row = "%-4d %5d %5d" % (index, len([r for r in rows if r["set"] == index]), len(chosen_set))
+        if listed:
+            row += " %10.3g %10.2e %10.2e" % (
+                max(r["stored"]["cond"] for r in listed), max(r["stored"]["frobenius"] for r in listed),
+                max(r["exact"]["frobenius"] for r in listed))
+            if threshold > 0:
+                row += " %10.3f" % (min(r["term_ratio"] for r in chosen_set) / threshold)
+        lines.append(row)
+    lines.append("margin: smallest term ratio over the threshold; cond and frob against the stored matrix, "
+                 "exact against G + diag(L 2^X).")
+    return lines
+
+
+def packet_miss(packet, max_frobenius):
+    if packet["flag"]:
+        return "flagged"
+    if packet["cond"] > RULE_MAX_CONDITION:
+        return "condition %.2e" % packet["cond"]
+    if packet["frobenius"] > max_frobenius:
+        return "frob %.2e" % packet["frobenius"]
+    return None
+
+
+def packet_summary(packets, name="it"):
+    return "rule: %d of %d random packets meet %s, stored condition at most %.4g, frob at most %.2e" % (
+        len(packets), RULE_PACKETS, name, max(p["cond"] for p in packets), max(p["frobenius"] for p in packets))
+
+
+def check_packets(packets, name, max_frobenius):
+    """Prints the packets' figures and returns 1 on a miss or on no packet."""
+    if not packets:
+        print("FAIL rule: none of %d random packets meets %s" % (RULE_PACKETS, name))
+        return 1
+    print(packet_summary(packets, name))
+    misses = [(p, packet_miss(p, max_frobenius)) for p in packets if packet_miss(p, max_frobenius)]
+    if misses:
+        print("FAIL rule: %d random packets that meet %s are flagged or lie above a condition of %d or "
+              "frob %.2e, first packet %d, %s" % (
+                  len(misses), name, RULE_MAX_CONDITION, max_frobenius, misses[0][0]["index"], misses[0][1]))
+        return 1
+    return 0
+
+
+def packet_table(packets):
+    lines = ["Random packets that meet the rule, against the matrix as stored, by its condition number."]
+    if not packets:
+        return lines + ["None of the %d drawn meets the rule." % RULE_PACKETS]
+    lines.append(packet_summary(packets) + ".")
+    lines.append("")
+    lines.append("%-14s %7s %10s %10s %10s %10s" % (
+        "condition", "packets", "frob med", "frob max", "lsb max", "round max"))
+    for low, high in BINS:
+        chosen = [p for p in packets if low <= p["cond"] < high]
+        if not chosen:
+            lines.append("%-14s %7d" % (bin_name(low, high), 0))
+            continue
+        frob = np.array([p["frobenius"] for p in chosen])
+        lines.append("%-14s %7d %10.2e %10.2e %10.3g %10.2e" % (
+            bin_name(low, high), len(chosen), np.median(frob), frob.max(), max(p["lsb"] for p in chosen),
+            max(p["rounded"] for p in chosen)))
+    lines.append("round max: largest frob with the root correctly rounded (the variant of the model above).")
+    return lines
+
+
+def inverse_tables(threads, change, threshold):
     cases = read_cases()
     with multiprocessing.Pool(threads, set_seed, (change,)) as pool:
         rows = pool.map(inverse_case, cases)
+        packets = pool.starmap(rule_packet, [(index, threshold) for index in range(RULE_PACKETS)])
+        strict = pool.starmap(rule_packet, [(index, threshold * RULE_STRICT_FACTOR) for index in range(RULE_PACKETS)])
+    packets = [p for p in packets if p]
+    strict = [p for p in strict if p]
     with multiprocessing.Pool(threads, use_rounded_root, (True,)) as pool:
         variant = pool.map(inverse_case, cases)
+        rounded = pool.starmap(rule_packet, [(p["index"], threshold) for p in packets])
+    for packet, other in zip(packets, rounded):
+        packet["rounded"] = other["frobenius"]
 
     flagged = [r for r in rows if r["pivot"] or r["sat"] or r["exact"] is None or r["stored"] is None]
     clean = [r for r in rows if r not in flagged]
@@ -428,6 +635,11 @@ def inverse_tables(threads, change):
             "%.2e" % v["stored"]["frobenius"] if not (v["pivot"] or v["sat"]) else "-", flags(v)))
     lines.append("")
 
+    lines.extend(rule_table(rows, threshold))
+    lines.append("")
+    lines.extend(packet_table(packets))
+    lines.append("")
+
     lines.append("Cases left out: a clamped pivot (pivot flag), a saturated output or a singular matrix.")
     lines.append("")
     lines.append("%-5s %4s %-7s %6s %4s %5s %10s %10s" % (
@@ -438,7 +650,7 @@ def inverse_tables(threads, change):
             r["tone"], r["set"], r["category"], r["pivot"], r["sat"], r["eo"],
             "singular" if exact is None else "%.2e" % exact["cond"],
             "-" if exact is None else "%.2e" % exact["frobenius"]))
-    return lines, rows
+    return lines, rows, packets, strict
 
 
 # -----------------------------------------------------------------------------
@@ -459,6 +671,8 @@ def main():
     parser.add_argument("--vectors", help="expected results of the unit sweep, in hex")
     parser.add_argument("--seed-change", metavar="INDEX=VALUE",
                         help="run with one seed entry changed, a bad input for the checks")
+    parser.add_argument("--rule-threshold", type=float, default=RULE_THRESHOLD,
+                        help="smallest term over max(d_max, 2^(E+14)) + t_max, default 2^-10")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -472,14 +686,40 @@ def main():
     # The tables hold only when the model still gives the recorded cases,
     # which the RTL matches in the bench.
     if arguments.part == "inverse":
-        lines, rows = inverse_tables(arguments.threads, change)
+        threshold = arguments.rule_threshold
+        lines, rows, packets, strict = inverse_tables(arguments.threads, change, threshold)
         differing = [r for r in rows if not r["recorded"]]
         if differing:
             print("FAIL inverse: %d cases differ from tests/cases/inverse.hex, first tone %d set %d" % (
                 len(differing), differing[0]["tone"], differing[0]["set"]))
             return 1
-        write_table(os.path.join(arguments.out, "inverse.txt"), lines)
         print("inverse: %d cases as recorded in tests/cases/inverse.hex" % len(rows))
+
+        # Every case that meets the rule must lie within the record, and
+        # every random packet within the derived condition bound and the
+        # measured error of its tier
+        status = 0
+        print(rule_summary(rows, threshold))
+        chosen = rule_cases(rows, threshold)
+        misses = [(r, rule_miss(r)) for r in chosen if rule_miss(r)]
+        if not chosen:
+            print("FAIL rule: no case meets the rule, so it was not checked")
+            status = 1
+        elif misses:
+            print("FAIL rule: %d cases that meet the rule are flagged or lie above a condition of %d or "
+                  "frob %.2e, first tone %d set %d, %s" % (
+                      len(misses), RULE_MAX_CONDITION, RULE_MAX_FROBENIUS,
+                      misses[0][0]["tone"], misses[0][0]["set"], misses[0][1]))
+            for row, reason in misses[:8]:
+                print("  tone %d set %d: %s" % (row["tone"], row["set"], reason))
+            status = 1
+
+        status |= check_packets(packets, "it", RULE_PACKET_MAX_FROBENIUS)
+        status |= check_packets(strict, "terms >= %s" % threshold_name(threshold * RULE_STRICT_FACTOR),
+                                RULE_STRICT_MAX_FROBENIUS)
+        if status:
+            return status
+        write_table(os.path.join(arguments.out, "inverse.txt"), lines)
         return 0
 
     words = run_model(arguments.threads, change)

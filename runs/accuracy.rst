@@ -191,7 +191,9 @@ largest result is rounded from 24 to 16 bits, so the output LSB is
 lie within 1 LSB everywhere, three within 1.03 LSB and one (tone 2, set 0,
 condition 120) within 3.18 LSB. The same cases through a variant of the model
 whose root is correctly rounded give the same largest Frobenius error
-(1.53e-4), so the root's 17 bits do not show there.
+(1.53e-4), so the root's 17 bits do not show there. Random packets of
+section 5.4 show larger errors at the same condition numbers, which come from
+the root.
 
 The nine cases at 1e6 and above have no flag, and their output is not the
 inverse. They are the cancelling pivot pairs (tones 106 to 109) and
@@ -273,9 +275,11 @@ and the term rounded at E       where terms differ widely from the Gram
                                 entries (sets 1 and 2)
 Output rounding to 16 bits at   4e-5 median, 1.5e-4 largest (frob), within
 one exponent                    1 output LSB in 304 of 308 cases
-Seed and one Newton step        invisible below a condition number of 1e5;
-(7.3e-6 relative, from below)   hides the clamp of a cancelled pivot above
-                                1e6, so the output is wrong without a flag
+Seed and one Newton step        invisible below a condition number of 1e5
+(7.3e-6 relative, from below)   in these cases, but up to 2.5e-3 at 3,737 in
+                                random packets (section 5.4); hides the
+                                clamp of a cancelled pivot above 1e6, so the
+                                output is wrong without a flag
 24-bit chain arithmetic         below the output rounding up to a condition
                                 number of 1e5; tone 64 (1.3e36) stays wrong
                                 with the correctly rounded root
@@ -310,7 +314,203 @@ norm shifted (Y1 lost bits in normalization), the integer reference offset by
 do not match their catalog). The sweep testbench refuses a short file of
 expected results.
 
-5 Not checked
+5 Rule for the Regularization Terms
+===================================
+
+5.1 Rule
+--------
+
+The rule bounds the condition number of the matrix that the feeder stores,
+which section 3.2 measured up to 10\ :sup:`5`. It is stated in the terms of
+the Gram packet and the LAMBDA registers. E is the packet's exponent,
+d\ :sub:`max` is its largest real diagonal part times 2\ :sup:`E`, and
+t\ :sub:`k` = L\ :sub:`k` 2\ :sup:`X`\ :sub:`k` is the term of user k, with
+t\ :sub:`max` the largest. For a packet that is a positive semidefinite matrix
+(H\ :sup:`H` H) rounded to its 16-bit parts, every term must meet the
+following bound.
+
+.. code-block:: text
+
+   t_k >= 2^-10 (max(d_max, 2^(E+14)) + t_max)
+
+A packet whose diagonal fills its 16 bits has d\ :sub:`max` >= 2\ :sup:`E+14`,
+and the bound is then 2\ :sup:`-10` (d\ :sub:`max` + t\ :sub:`max`). With one
+term t for every user, as for a common noise variance, the rule reads
+t >= d\ :sub:`max` / 1023, so it holds up to a ratio of 30.1 dB between the
+largest diagonal and the term.
+
+5.2 Derivation
+--------------
+
+Values are given in LSBs of the packet (2\ :sup:`E`). Rounding a positive
+semidefinite matrix to 16-bit parts moves a diagonal entry by at most 1/2 and
+any other entry by at most sqrt(2)/2, so by Gershgorin's theorem the packet's
+smallest eigenvalue is at least -e\ :sub:`G`, with
+e\ :sub:`G` = (1 + 7 sqrt(2)) / 2 = 5.45. The stored matrix is
+A\ :sub:`s` = G + diag(u) + D. Each u\ :sub:`k` is t\ :sub:`k` rounded at
+2\ :sup:`E`, within 1/2 of it. D is the rounding of the 16-bit store at the
+common shift s and is zero for s = 0. Each of its parts is within
+2\ :sup:`s-1`, a diagonal within 2\ :sup:`s` where clamp16 acts, so
+\|D\|\ :sub:`2` <= 5.95 x 2\ :sup:`s`. The shift is nonzero only when the
+widest diagonal needs more than 16 bits, so 2\ :sup:`s` <=
+(d\ :sub:`max` + t\ :sub:`max` + 1/2) / 2\ :sup:`14`. The derivation uses
+the packet only through its smallest eigenvalue, and the check tests that.
+
+The rule gives t\ :sub:`min` >= 16 and t\ :sub:`min` >=
+2\ :sup:`-10` (d\ :sub:`max` + t\ :sub:`max`). The first bounds
+e\ :sub:`G` + 1/2 = 5.95 by 0.372 t\ :sub:`min`, and the second bounds
+5.95 x 2\ :sup:`s` by the same amount, so
+lambda\ :sub:`min`\ (A\ :sub:`s`) >= t\ :sub:`min` - 5.95 - 5.95 x
+2\ :sup:`s` >= t\ :sub:`min` / 4. At the top, lambda\ :sub:`max`\ (G) <=
+trace(G) + 7 e\ :sub:`G` <= 8 d\ :sub:`max` + 38.2, and
+lambda\ :sub:`max`\ (A\ :sub:`s`) <= 8 d\ :sub:`max` + t\ :sub:`max` + 2.8
+t\ :sub:`min` <= 8 (d\ :sub:`max` + t\ :sub:`max`). The condition number of
+the stored matrix is therefore at most 8 x 4 x 2\ :sup:`10` = 2\ :sup:`15` =
+32,768, inside the measured range.
+
+The store's rounding sets the threshold. The eigenvalue bound alone would
+allow terms down to 8 d\ :sub:`max` / 10\ :sup:`5` (2\ :sup:`-13.6` of
+d\ :sub:`max`), but the store's rounding is bounded only by
+5.95 x 2\ :sup:`-14` of the largest diagonal, and with the bounds used here
+2\ :sup:`-10` is the smallest power of two that covers it. The floor of
+2\ :sup:`E+14` in the bound asks for terms of at least 16 LSBs, which keeps
+the rounding of a term at 2\ :sup:`E` within 1/32 of it and covers a packet
+below full scale.
+
+The rule bounds the condition number, not the error against
+G + diag(L 2\ :sup:`X`). At its edge the feeder's own rounding can reach 0.4 of
+the smallest term, and an integrator who needs the inverse of that matrix
+itself must keep the terms further above it.
+
+5.3 Check and run
+-----------------
+
+``model/accuracy.py inverse`` evaluates the rule on every generated case and
+on 4,000 seeded random packets. For each it takes the packet's smallest
+eigenvalue (in doubles) against -5.45 LSB and the terms against the threshold
+(``RULE_THRESHOLD``, 2\ :sup:`-10`, which ``--rule-threshold`` overrides).
+The random packets are rounded Gram matrices of 1 to 12 rows of random
+channel entries, scaled to one of six sizes, at a random exponent. Their
+smallest term lies on the edge of the rule in half of them, and anywhere up to
+half the bracket in the rest, with the largest term up to 2\ :sup:`12` times
+the bracket. The script fails with a message starting ``FAIL rule:`` in the
+following events.
+
+* A generated case that meets the rule carries a flag, or its stored matrix
+  has a condition number above 2\ :sup:`15` or a frob error above 1.6e-4 (the
+  1.53e-4 of section 3.2 rounded up).
+* A random packet that meets the rule carries a flag, or its stored matrix
+  has a condition number above 2\ :sup:`15` or a frob error above 2.5e-3
+  (section 5.4).
+* A random packet drawn at the strict threshold, 16 times the rule's
+  (2\ :sup:`-6`), that meets it carries a flag or has a frob error above
+  2.0e-4 (section 5.4).
+* No generated case, or no random packet, meets the rule.
+
+The run was made on f4f3ea9 with the changes to ``model/accuracy.py`` and
+``tests/accuracy.mk`` not yet committed, with these commands:
+
+::
+
+    make accuracy THREADS=4
+    make accuracy-bad THREADS=4
+
+``make accuracy`` took 24 s, the root's figures included, since the edited
+script reran them, and ``make accuracy-bad`` took 42 s. The first reported:
+
+::
+
+    inverse: 330 cases as recorded in tests/cases/inverse.hex
+    rule: 91 of 330 cases meet every term >= 2^-10 (max(d_max, 2^(E+14)) + t_max), 91 of them in the tables
+    rule: 3966 of 4000 random packets meet it, stored condition at most 4843, frob at most 2.46e-03
+    rule: 3952 of 4000 random packets meet terms >= 2^-6, stored condition at most 288.9, frob at most 1.93e-04
+
+The generated cases that meet the rule are listed below by regularization
+set. The condition and frob columns are against the stored matrix, exact is
+the frob error against G + diag(L 2\ :sup:`X`), and the margin is the
+smallest term over its bound.
+
+==== ====== ====== =========== ========= ========= =======
+Set  Cases  Meet   Condition   Frob max  Exact max Margin
+==== ====== ====== =========== ========= ========= =======
+0    110    0
+1    110    0
+2    110    91     38.6        1.35e-4   4.67e-3   1.26
+==== ====== ====== =========== ========= ========= =======
+
+Set 0 adds no terms. Set 1's terms run from 3,125 to 7.6 x 10\ :sup:`7`, a
+ratio of 24,000, and the rule allows at most 1,024 between the smallest and
+the largest. Set 2 meets the rule at tone exponents up to 27, and the 14
+cases at E = 28 to 31 miss it on the floor of 2\ :sup:`E+14`. Five more cases
+of set 2 (tones 78, 79, 82, 83 and 105) meet the bound on the terms, but
+their packets hold negative diagonals or an indefinite block, so they lie
+below the eigenvalue bound and are not counted. The largest error against
+G + diag(L 2\ :sup:`X`), 4.67e-3, and the smallest margin are both tone 27
+at E = 27. Its largest diagonal is 34 LSBs, so the floor sets the bound, and
+s = 0, so the only rounding of the feeder is that of the smallest term
+(20.74 LSBs, stored as 21).
+
+With the threshold at zero, the rule admits every case above the eigenvalue
+bound and random packets with terms down to 2\ :sup:`-30` of the bracket,
+and the strict threshold is zero as well. ``make accuracy-bad`` runs the
+check so and passes only where it fails with ``FAIL rule:``. The recorded
+cases still matched, all three parts of the check failed, and the run
+reported:
+
+::
+
+    rule: 315 of 330 cases meet every term >= 0 (max(d_max, 2^(E+14)) + t_max), 309 of them in the tables
+    FAIL rule: 16 cases that meet the rule are flagged or lie above a condition of 32768 or frob 1.60e-04, first tone 64 set 0, condition 1.34e+36
+    rule: 4000 of 4000 random packets meet it, stored condition at most inf, frob at most inf
+    FAIL rule: 1929 random packets that meet it are flagged or lie above a condition of 32768 or frob 2.50e-03, first packet 3, flagged
+    rule: 4000 of 4000 random packets meet terms >= 0, stored condition at most inf, frob at most inf
+    FAIL rule: 2067 random packets that meet terms >= 0 are flagged or lie above a condition of 32768 or frob 2.00e-04, first packet 3, flagged
+
+The 16 cases are the five at a condition number of 1.34 x 10\ :sup:`36`, tone
+66 at set 1 (4.25 x 10\ :sup:`4`), six flagged cases and the four tones of
+cancelling pairs (106 to 109, set 0).
+
+5.4 Error of the random packets
+-------------------------------
+
+The rule holds its bound on the condition number, but the random packets
+show that the error of section 3.2 does not carry over to every matrix of
+that condition. Their error against the stored matrix is listed below by its
+condition number, with the largest error of the same packets through the
+variant of the model whose root is correctly rounded.
+
+=============== ======== ========= ========= ======== ===============
+Condition       Packets  Frob med  Frob max  Lsb max  Frob max (round)
+=============== ======== ========= ========= ======== ===============
+below 1e1       914      6.26e-5   1.54e-4   0.84     1.54e-4
+1e1 to 1e2      1,311    7.48e-5   1.78e-4   2.26     1.78e-4
+1e2 to 1e3      1,425    8.26e-5   7.48e-4   24.7     1.75e-4
+1e3 to 1e4      316      3.51e-5   2.46e-3   93.3     1.61e-4
+=============== ======== ========= ========= ======== ===============
+
+Up to a condition number of 100 the output rounding bounds the error, at up
+to 1.78e-4 and 2.26 output LSBs, a little above the figures of the generated
+cases. Above 100 the largest error grows with the condition number, up to
+about 2\ :sup:`-19` times it, and reaches 2.46e-3 and 93 output LSBs at a
+condition number of 3,737 (packet 3952). With the root correctly rounded the
+same packets stay within 1.78e-4, so the growth comes from the root's error
+of section 2, which lies below the exact root by up to 7.3e-6. The generated
+cases do not show it, because their badly conditioned tones are diagonal,
+bidiagonal or cancelling pairs, and section 3.2's finding that the root's
+17 bits do not show below 10\ :sup:`5` holds for those cases only.
+
+The rule therefore keeps a tone within the condition range of section 3.2,
+but not within its error. The same derivation with a threshold of
+2\ :sup:`-6` bounds the condition number by 537, and the packets drawn at
+that threshold lay within 1.93e-4 and 4.5 output LSBs, where the output
+rounding bounds the error. A run of the script with ``--rule-threshold
+0.015625`` also found 79 generated cases that meet it, all in the tables.
+The integration notes give both thresholds, and ``make accuracy`` holds the
+packets of the rule to 2.5e-3 and those of the strict threshold to 2.0e-4,
+the measured figures rounded up. These bounds are measured, not derived, so
+they hold for the 4,000 seeded packets and for no other matrix.
+
+6 Not checked
 =============
 
 The sweep covers positive normalized pivots only. Zero and negative pivots,
@@ -319,3 +519,11 @@ figures hold for the 110 generated tones, which are chosen for coverage, not
 for a channel's statistics, and no case lies between condition numbers of
 1e5 and 1.5e6, so the point where the output stops being the inverse is
 bracketed, not found.
+
+The rule for the regularization terms is derived for its bound on the
+condition number, and its error figures are measured. The 3,966 random
+packets reached a condition number of 4,843, so the error between that and
+the bound of 2\ :sup:`15` was not measured, and no generated case of set 0
+or 1 meets the rule. No threshold was derived for an error bound. The root's
+share of the error in badly conditioned packets is shown but not changed
+here.

@@ -16,6 +16,11 @@ RSQRT_EXPECTED := $(ACCURACY)/rsqrt_expected.hex
 RSQRT_BAD_SEED := 3=2022
 RSQRT_BAD_EDIT := s/12'd2021,/12'd2022,/
 
+# The rule for the terms with its threshold at zero admits every tone whose
+# Gram matrix passes the eigenvalue bound, the cancelling and flagged ones
+# among them, and random packets with terms far below the diagonal.
+RULE_BAD_THRESHOLD := 0
+
 .PHONY: accuracy rsqrt-sweep accuracy-bad
 
 # ----------------------------------------------------------------------------
@@ -69,11 +74,14 @@ $(ACCURACY)/bad/minv_tile_rsqrt.sv: rtl/minv_tile_rsqrt.sv
 	grep -q "12'd2022, 12'd2013," $@
 
 # The seed entry changed in the model fails the figures and the recorded
-# cases, and changed in a copy of the unit fails the sweep.
+# cases, and changed in a copy of the unit fails the sweep. The threshold at
+# zero fails the rule for the terms.
 accuracy-bad: $(RSQRT_EXPECTED) $(ACCURACY)/bad/minv_tile_rsqrt.sv
 	@$(call accuracy_expect_fail,$(PYTHON) model/accuracy.py rsqrt --out $(ACCURACY)/bad --threads $(THREADS) \
 	  --seed-change $(RSQRT_BAD_SEED),$(ACCURACY)/bad/rsqrt.log,FAIL rsqrt: largest error)
 	@$(call accuracy_expect_fail,$(PYTHON) model/accuracy.py inverse --out $(ACCURACY)/bad --threads $(THREADS) \
 	  --seed-change $(RSQRT_BAD_SEED),$(ACCURACY)/bad/inverse.log,cases differ from tests/cases/inverse.hex)
+	@$(call accuracy_expect_fail,$(PYTHON) model/accuracy.py inverse --out $(ACCURACY)/bad --threads $(THREADS) \
+	  --rule-threshold $(RULE_BAD_THRESHOLD),$(ACCURACY)/bad/rule.log,FAIL rule:)
 	@$(call accuracy_expect_fail,$(call rsqrt_sweep,$(ACCURACY)/bad,$(ACCURACY)/bad/minv_tile_rsqrt.sv),$(ACCURACY)/bad/sweep.out,RSQRT SWEEP FAIL,$(ACCURACY)/bad/sweep.log)
 	@grep -h '^rsqrt sweep: ' $(ACCURACY)/bad/sweep.log
