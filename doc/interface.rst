@@ -359,6 +359,8 @@ Release  Changes
 1.0      first release
 1.1      CONTROL.ENABLE resets to 0 in place of 1, so CONTROL resets to
          0x0000_0000
+2.0      two-lane derivative (``minv_x2``), whose ID reads 0x4D49_0002
+2.1      no change at the ports or in the register map
 ======== ==================================================================
 
 Nothing else in the register map or at the streams changed in release 1.1.
