@@ -318,8 +318,8 @@ with run 28 running beside it. The new steps are ``bench-checks-eco1``,
   release targets.
 * Mutant 109's bounded search is undecided from step 52, its first bank
   write. Its miter failed on both bad inputs of section 4.2, but only the
-  first runs in CI, and ``top-proofs-bad`` has not yet run in a full CI
-  pass. The unbounded proof was not run.
+  first runs in CI (``top-proofs-bad``, 32 s in the CI pass at 4b17c71).
+  The unbounded proof was not run.
 * No new search for a case of mutants 96 and 97 was run; the earlier
   search of 131,061 pairs found none.
 * The store peaks of the occupancy check are measured in the bench runs,

@@ -97,7 +97,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, ECO 1's
 patched copy, the two-lane derivative's bench, synthesis and placement with
 the early sign-off and the equivalence proof, the checked bench, the accuracy
 targets, the proofs and the bad input of every own check. It ends with
-`ci: N passed, N failed`.
+`ci: N passed, N failed`; at commit 4b17c71 it passed 35 of 35 steps in a
+clean clone in 16.3 minutes.
 
 `make signoff` builds the one-lane levels to GDS, ECO 1 included, runs the
 sign-off command and the own checks (`make signoff-checks`), and fails if any
