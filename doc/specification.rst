@@ -242,6 +242,14 @@ accuracy`` measures these figures with the reference model and fails above
 on the same 8,388,608 inputs, bit for bit (run record "Accuracy of the root
 and the inverse").
 
+The root's error reaches the inverse once the regularized matrix is badly
+conditioned. Over seeded random Gram packets, the inverse stays within the
+output rounding (2.0e-4 relative Frobenius error) up to a condition number
+of about 100 and reaches 2.46e-3 at 3,737, where a correctly rounded root
+would keep it within 1.8e-4. The integration notes give the rule for the
+regularization terms that bounds the condition number (Lethem-MINV
+Integration Notes, known limits).
+
 3.5 Feeder
 ----------
 
