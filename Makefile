@@ -358,6 +358,10 @@ include tools/fourstate_run.mk
 
 fourstate $(FOURSTATE_BAD)/rtl.done: $(ONE)/src.done
 
+# Resets and crossings with modelled synchronizers, and their four-state
+# power-up run
+include tools/crossings_run.mk
+
 # The four-state run on the routed netlists of the signed-off top and the tile
 .PHONY: fourstate-netlist
 fourstate-netlist: $(SCAN_CELLS)
@@ -558,7 +562,8 @@ SIGNOFF_JOBS ?= 8
 # checks that read it, and the two-lane derivative's bench, bad inputs and
 # early sign-off. Every step of a lane waits for the one before.
 .PHONY: ci ci-unit-tile ci-unit-top ci-gates-bad ci-bench ci-early-tile ci-early-top
-CI_SIMULATION := ci-bench bench-checks-minv eco1-bench-bad eco2-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad
+CI_SIMULATION := ci-bench bench-checks-minv eco1-bench-bad eco2-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad \
+		 crossings crossings-bad crossings-fourstate crossings-fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top \
 		 accuracy rsqrt-sweep accuracy-bad tile-proofs tile-proofs-bad top-proofs-bad tile-checks-bad
 CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad top-checks-bad x2-lanes-bad x2-enable-bad x2-crossing-bad ci-early-x2-tile ci-early-x2-top
