@@ -89,16 +89,21 @@ $(TOP)/route.done: $(TOP)/route.stamp
 	touch $@
 
 # ECO: the last timing repair on the routed database (flow/minv/backend/eco.tcl),
-# written back in place of the routed database, whose first form is kept
+# written back in place of the routed database, whose first form is kept.
+# The hold margin (ps) covers the layout timer's difference from sign-off's
+# on long clock nets: on the two-lane top of run 34 a scan path in a gated
+# branch of the feeder read +9.5 ps at FF there and -0.3 ps in sign-off, the
+# difference sitting on an 85 um clock net.
 .PHONY: eco-top
 eco-top: $(TOP)/eco.done
 
 TOP_ECO_SETTINGS = ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
-	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 \
+	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=12 \
 	ECO_SLOW_LIBS='$(TOP_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)'
 
 $(TOP)/eco.stamp: FORCE $(TOP)/route.done
-	$(call stamp,$(TOP)/route.stamp flow/minv/backend/eco.tcl flow/minv/via_resistance.tcl flow/dont_use.tcl tools/top_eco.tcl)
+	$(call stamp,$(TOP)/route.stamp flow/minv/backend/eco.tcl flow/minv/backend.mk flow/minv/via_resistance.tcl flow/dont_use.tcl \
+	  tools/top_eco.tcl)
 
 $(TOP)/eco.done: $(TOP)/eco.stamp
 	$(TOP_ECO_SETTINGS) $(call layout_tcl,flow/minv/backend/eco.tcl,$(TOP)/eco.log)

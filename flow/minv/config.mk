@@ -65,6 +65,11 @@ export MINV_SDC               = $(MINV_ROOT)/constraints/minv.sdc
 # clock pins must stay within the skew that their hold budgets assume.
 export TOP_MAX_SKEW           = 30
 
+# Slew limit at the registers' clock pins for the tree builder (ps), which
+# aims at 4/5 of it at the slow corner. Sign-off holds clock pins to 60 ps at
+# the typical corner, where edges are faster than at the slow one.
+export TOP_MAX_SINK_SLEW      = 75
+
 # Repair
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 5
