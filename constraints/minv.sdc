@@ -111,11 +111,20 @@ set shift_delay 3000
 set core        [at_mean_arrival clk]
 set register    [at_mean_arrival reg_clk]
 
+# The layout timer can place the mean arrival of clk earlier than sign-off's
+# timer does (32 ps at SS on the two-lane top of run 36), which leaves an
+# input path that much shorter in sign-off than in layout. The layout flow
+# may therefore lengthen the clk inputs' budgets by MINV_INPUT_MARGIN (ps),
+# which a level's config.mk sets. Sign-off always names its mode and reads
+# the budgets as specified.
+set input_margin 0
+if {$mode eq "layout" && [info exists ::env(MINV_INPUT_MARGIN)]} { set input_margin $::env(MINV_INPUT_MARGIN) }
+
 # Gram input
 set gram_delay [expr {$mode eq "shift" ? $shift_delay : 405}]
 set gram_in    [get_ports {gram_*} -filter "direction == input"]
 set gram_out   [get_ports {gram_*} -filter "direction == output"]
-set_input_delay  {*}$core -max $gram_delay $gram_in
+set_input_delay  {*}$core -max [expr {$gram_delay + $input_margin}] $gram_in
 set_input_delay  {*}$core -min 0           $gram_in
 set_output_delay {*}$core -max $gram_delay $gram_out
 set_output_delay {*}$core -min 0           $gram_out
@@ -124,7 +133,7 @@ set_output_delay {*}$core -min 0           $gram_out
 set inv_delay  [expr {$mode eq "shift" ? $shift_delay : 510}]
 set inv_in     [get_ports {inv_*} -filter "direction == input"]
 set inv_out    [get_ports {inv_*} -filter "direction == output"]
-set_input_delay  {*}$core -max $inv_delay $inv_in
+set_input_delay  {*}$core -max [expr {$inv_delay + $input_margin}] $inv_in
 set_input_delay  {*}$core -min 0          $inv_in
 set_output_delay {*}$core -max $inv_delay $inv_out
 set_output_delay {*}$core -min 0          $inv_out

@@ -90,20 +90,22 @@ $(TOP)/route.done: $(TOP)/route.stamp
 
 # ECO: the last timing repair on the routed database (flow/minv/backend/eco.tcl),
 # written back in place of the routed database, whose first form is kept.
-# The hold margin (ps) covers the layout timer's difference from sign-off's
-# on long clock nets: on the two-lane top of run 34 a scan path in a gated
-# branch of the feeder read +9.5 ps at FF there and -0.3 ps in sign-off, the
-# difference sitting on an 85 um clock net.
+# A hold margin of 12 ps in place of 5 put a hold buffer before every data
+# register of the two-lane streamer (run 35), which cost the inv_tready
+# paths 40 ps of setup, so the margins stay at 3 and 5 ps (setup, hold).
 .PHONY: eco-top
 eco-top: $(TOP)/eco.done
 
-TOP_ECO_SETTINGS = ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
-	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=12 \
+# The layout margin on the clk inputs' budgets, from the level's config.mk
+TOP_INPUT_MARGIN = $(or $(shell sed -n 's/^export MINV_INPUT_MARGIN *= *//p' $(TOP_CONFIG)),0)
+
+TOP_ECO_SETTINGS = MINV_INPUT_MARGIN=$(TOP_INPUT_MARGIN) ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 \
 	ECO_SLOW_LIBS='$(TOP_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)'
 
 $(TOP)/eco.stamp: FORCE $(TOP)/route.done
-	$(call stamp,$(TOP)/route.stamp flow/minv/backend/eco.tcl flow/minv/backend.mk flow/minv/via_resistance.tcl flow/dont_use.tcl \
-	  tools/top_eco.tcl)
+	$(call stamp,$(TOP)/route.stamp flow/minv/backend/eco.tcl flow/minv/backend.mk $(TOP_CONFIG) flow/minv/via_resistance.tcl \
+	  flow/dont_use.tcl tools/top_eco.tcl)
 
 $(TOP)/eco.done: $(TOP)/eco.stamp
 	$(TOP_ECO_SETTINGS) $(call layout_tcl,flow/minv/backend/eco.tcl,$(TOP)/eco.log)
