@@ -48,12 +48,14 @@ of ECO 2 (releases 1.2 and 2.2).
      - The register block sends its whole image after either reset.
        ``gram_tready`` stays low after a core reset until that image has
        arrived. The core holds its reset as a request until the register
-       domain has echoed it, and the core's side of the crossings leaves
-       reset only after the register side has taken the same reset, so the
-       core never takes an image sent before the register block saw the
-       reset. The core takes an image only between tones.
+       domain has echoed it, raises a request only while the echo of the
+       one before is low, and its side of the crossings leaves reset only
+       after the register side has taken the same reset, so the core never
+       takes an image sent before the register block saw the reset. The
+       core takes an image only between tones.
      - ``+test=core_resets``, ``+test=register_resets``,
-       ``+test=transfer_resets`` and ``+test=image_resets``
+       ``+test=transfer_resets`` and ``+test=image_resets``; the crossing
+       bench (``make crossings``) for pairs of core resets
    * - R4
      - Four beats of a tone are accepted, the core alone is reset, and the
        sender still holds beat 5. Every later tone is four beats off.
@@ -251,13 +253,18 @@ of ECO 2 (releases 1.2 and 2.2).
        40,000 double-reset episodes lost a write, against 620 on release
        1.0.
      - high
-     - Open. A request is raised again only once its echo has returned to
-       0, and a pending flag holds the core's crossing in reset until then.
-       In the swept model this fix lost no write, and ``gram_tready`` then
-       opened up to 10.65 ``reg_clk`` cycles after ``rst_n`` rose, above the
-       10 of Lethem-MINV Interface, section 7.5. It is not in releases 1.2
-       and 2.2.
-     - none in the bench; the swept model of the review
+     - A request is raised only while the echo of the one before is low,
+       and a reset that meets a high echo is held as pending, which also
+       holds the core's side of the crossings in reset, until the echo has
+       fallen (ECO 3, releases 1.3 and 2.3). ``gram_tready`` then opens at
+       most 13 ``reg_clk`` cycles after ``rst_n`` rises in that case
+       (Lethem-MINV Specification, section 7.1). The fault needs a first
+       stage that takes a change one edge late, so zero-delay RTL
+       simulation never shows it.
+     - the crossing bench (``make crossings``), whose synchronizer model
+       has path delays and metastable first stages: ten runs pass at one
+       lane and at two, and five of them fail without ECO 3
+       (``make crossings-bad``)
    * - E2
      - A core reset cuts an image transfer. The register side withdraws its
        request at the same ``reg_clk`` edge at which it can first see the

@@ -291,10 +291,12 @@ tiles' register arrivals                                     report
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized
 inside the block, so the SoC may assert and release each at any time. Each
 must stay low for the minimum time of Lethem-MINV Specification, section
-7.4. Both clocks must run while either reset is low and for 10 ``reg_clk``
+7.4. Both clocks must run while either reset is low and for 13 ``reg_clk``
 cycles after it rises, since each domain's reset reaches the other through a
 handshake of synchronizers (Lethem-MINV Specification, section 7.1), which
-ends within that time. ``reg_clk`` must also run while the core is out of
+ends within that time. At power-up both resets are applied: the register
+reset gives the registers and the core's reset request their first
+values. ``reg_clk`` must also run while the core is out of
 reset, since the core's 8-bit counts of pivot and drop events saturate at
 255 while they wait for the register block (Lethem-MINV Specification,
 section 8). Each reset may be applied alone. A core reset drops every tone

@@ -308,7 +308,10 @@ Register access                                 completed as usual
 =============================================== ==============================================
 
 After the reset ``gram_tready`` stays low until the image has arrived, which
-takes at most 10 ``reg_clk`` cycles after ``rst_n`` rises. A core reset alone
+takes at most 10 ``reg_clk`` cycles after ``rst_n`` rises, or 13 when
+``rst_n`` fell while the handshake of the core reset before it was still
+ending, which can happen only within 7 ``reg_clk`` cycles of that reset's
+end (Lethem-MINV Specification, section 7.1). A core reset alone
 leaves ENABLE as it was last written, and ``gram_tready`` then rises only if
 ENABLE is set. The feeder discards beats until one with
 ``gram_tuser[5]`` = 1, so the rest of a cut packet is never taken as a tone
@@ -367,10 +370,13 @@ Release  Changes
          most 10 ``reg_clk`` cycles after ``rst_n`` rises, in place of 7.
          ``reg_rst_n`` must be low for at least 5 ``reg_clk`` cycles, in
          place of 3 (Lethem-MINV Specification, section 7.4)
+1.3, 2.3 a core reset that begins while the previous one's handshake is
+         still ending waits for it, so ``gram_tready`` opens at most 13
+         ``reg_clk`` cycles after ``rst_n`` rises in that case; 10 otherwise
 ======== ==================================================================
 
 Nothing else in the register map or at the streams changed in releases 1.1,
-1.2 and 2.2. Release 1.1's change was made because a register reset in
+1.2, 2.2, 1.3 and 2.3. Release 1.1's change was made because a register reset in
 traffic returned the terms to 0 but left ENABLE at 1. The feeder kept taking
 packets and processed them without regularization, and nothing flagged or
 counted them. The same held from power-up until the terms were written.

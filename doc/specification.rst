@@ -666,7 +666,8 @@ Tiles                          synchronizer, tree root, tile stage, stage    5
                                inside the tile
 Core side of the crossings     synchronizer, then the AND with the           3
                                register reset seen in the core, the
-                               core's reset request and its echo
+                               core's pending reset, its reset request
+                               and the request's echo
 Register port gate             synchronizer                                  2
 Register block                 synchronizer, unit stage                      3
 Register side of the crossings synchronizer, then the AND with the core      3
@@ -677,18 +678,49 @@ Register side of the crossings synchronizer, then the AND with the core      3
 Each domain's synchronized reset is also synchronized by two stages into the
 other domain, and the crossing logic on each side enters reset while either
 domain is in reset. The core also turns its synchronized reset into a reset
-request, a register that is set while the reset is low and cleared once the
-reset has ended and the register domain has echoed the request. The request
-is synchronized by two stages into the register domain, and that domain's
-view of it is synchronized back as the echo. The register side of the
-crossings stays in reset while it sees the request, and the core side while
-the request or the echo is asserted. A core reset of the minimum length
-thus reaches the register side, and the core side leaves reset only
-after the register side has cleared its image request and seen the request
-withdrawn. The core therefore never takes an image transfer that was started
-before the register domain saw the reset. A register reset needs no request,
-because its minimum length (section 7.4) holds each side of the crossings in
-reset until it has seen the other side's requests low.
+request, which is synchronized by two stages into the register domain, and
+that domain's view of it is synchronized back as the echo. The request and
+its echo form a four-phase handshake. A core reset sets a pending flag. The
+request is raised while the reset is low or pending and the echo is low,
+and it is cleared once the reset has ended and the echo is high, which also
+clears the pending flag. A reset that begins while the echo of an earlier
+request is still high therefore stays pending until that echo has fallen,
+and then raises a request of its own, so an echo never clears a request
+that the register domain has not seen. While the register domain is in
+reset, its own reset holds its side of the crossings, and the request is
+raised without waiting for the echo. That also gives the request and the
+echo known values at power-up, when both resets are applied.
+
+The register side of the crossings stays in reset while it sees the
+request, and the core side while the reset is pending or the request or the
+echo is asserted. A core reset of the minimum length thus reaches the
+register side, and the core side leaves reset only after the register side
+has cleared its image request and seen the request withdrawn. The core
+therefore never takes an image transfer that was started before the
+register domain saw the reset, also when a second reset follows the first
+within its handshake. A register reset needs no request, because its
+minimum length (section 7.4) holds each side of the crossings in reset until
+it has seen the other side's requests low.
+
+The image reaches the core, and ``gram_tready`` rises if ENABLE is set, at
+most 10 ``reg_clk`` cycles after ``rst_n`` rises, or 13 when ``rst_n`` fell
+while the echo of the previous core reset's request was still high. That
+echo falls at most 6 ``reg_clk`` + 5 ``clk`` cycles after the previous
+reset's ``rst_n`` rose, so the case needs ``rst_n`` to fall again within 7
+``reg_clk`` cycles of that rise. Each
+synchronizer takes up to three periods of its clock from a change at its
+input (two stages and a metastable first stage). After a single reset the
+request falls at most 3 ``reg_clk`` + 2 ``clk`` cycles after ``rst_n``
+rises; the register domain sees it fall up to 3 ``reg_clk`` cycles later,
+releases its side one cycle after that and raises the image request in the
+next cycle; the core sees that up to 3 ``clk`` cycles later, takes the image
+in the next cycle and opens ``gram_tready`` in the one after. That is
+8 ``reg_clk`` + 7 ``clk`` cycles (39.7 ns, 9.75 ``reg_clk`` cycles). In the
+pending case the earlier request's echo must first fall and the new
+request make a whole round trip, which takes 11 ``reg_clk`` + 13 ``clk``
+cycles from the earlier request's fall, and ``rst_n`` rises at least 5
+``clk`` cycles after it, which leaves 11 ``reg_clk`` + 8 ``clk`` cycles
+(52.9 ns, 13 ``reg_clk`` cycles).
 
 No port accepts a transfer while the logic behind it is in reset. The output
 of each pin's synchronizer gates the ports of its domain, ``gram_tready`` and
@@ -737,11 +769,10 @@ For ``rst_n``, the port gate must stay closed until the feeder and the
 streamer have taken their reset, at the third edge after the gate closes,
 which needs N >= 3. The register side of the crossings sees the core reset
 through the core's reset request, which is held until the register domain
-has echoed it (section 7.1). A second reset that begins while the echo of
-the first is still high is not held for the register domain (Lethem-MINV
-Design Review, row E1). The minimum is 6 cycles, so that the synchronized
-core reset also covers a full ``reg_clk`` period and the window (N >= 5,
-5.09 ns against 4.07 ns).
+has echoed it, and a reset that meets the echo of an earlier request is
+held as pending until that echo has fallen (section 7.1). The minimum is 6
+cycles, so that the synchronized core reset also covers a full ``reg_clk``
+period and the window (N >= 5, 5.09 ns against 4.07 ns).
 
 For ``reg_rst_n``, the port gate must stay closed until the register block
 has taken its reset, at the second edge after the gate closes, so that no

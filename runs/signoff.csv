@@ -1,20 +1,20 @@
 name,figure,value
 minv,bench_interval_cycles,128
 minv,bench_lanes,1
-minv,cell_area_um2,9381.12
+minv,cell_area_um2,9279.19
 minv,core_area_um2,87129
 minv,die_area_um2,88810.6
 minv,excepted_endpoints,848
 minv,exceptions,10
-minv,hold_slack_ns,0.003404
+minv,hold_slack_ns,0.002539
 minv,interval_lanes,128
 minv,max_delays_ns,1.017
 minv,period_ns,1.017
-minv,power_mw,163.584
-minv,setup_slack_ns,0.025689
-minv,synth_cells,36727
-minv,timed_endpoints,55458
-minv,wire_length_um,656111
+minv,power_mw,163.566
+minv,setup_slack_ns,0.05205
+minv,synth_cells,36774
+minv,timed_endpoints,55462
+minv,wire_length_um,664795
 minv_eco1,bench_interval_cycles,128
 minv_eco1,bench_lanes,1
 minv_eco1,cell_area_um2,9411.96
@@ -47,20 +47,20 @@ minv_tile,timed_endpoints,20076
 minv_tile,wire_length_um,174855
 minv_x2,bench_interval_cycles,64
 minv_x2,bench_lanes,2
-minv_x2,cell_area_um2,9414.25
+minv_x2,cell_area_um2,9705.1
 minv_x2,core_area_um2,119922
 minv_x2,die_area_um2,121905
 minv_x2,excepted_endpoints,848
 minv_x2,exceptions,10
-minv_x2,hold_slack_ns,0.004871
+minv_x2,hold_slack_ns,0.011037
 minv_x2,interval_lanes,128
 minv_x2,max_delays_ns,1.017
 minv_x2,period_ns,1.017
-minv_x2,power_mw,210.289
-minv_x2,setup_slack_ns,0.004177
-minv_x2,synth_cells,36797
-minv_x2,timed_endpoints,55458
-minv_x2,wire_length_um,691981
+minv_x2,power_mw,210.053
+minv_x2,setup_slack_ns,0.051699
+minv_x2,synth_cells,36681
+minv_x2,timed_endpoints,55462
+minv_x2,wire_length_um,551290
 minv_x2_tile,bench_interval_cycles,64
 minv_x2_tile,bench_lanes,2
 minv_x2_tile,cell_area_um2,6345.17
