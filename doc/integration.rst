@@ -38,6 +38,14 @@ figures of this document are those of the runs it names. The views of
 ``make handoff`` come from the top ``minv``. No hand-off run is recorded for
 releases 1.2 and 2.2.
 
+Releases 1.3 and 2.3 (runs 39 and 40, commit c383a46) add ECO 3, with which
+a core reset that meets the echo of the previous one's request waits for it
+to fall (Lethem-MINV Interface, section 8). Both tops were laid out again
+with the same outlines and grids; the tiles are unchanged. The figures that
+moved are in the release notes (Lethem-MINV Release Notes, section 6). The hand-off views of releases 1.3 and 2.3 were written by ``make
+handoff`` and ``make handoff-x2`` after runs 39 and 40 (26 of 26 views each,
+view check passed).
+
 2. Views
 ========
 

@@ -374,10 +374,71 @@ The review of the core's reset request (Lethem-MINV Design Review, rows E1
 and E2) found that two core resets a few ns apart can still lose an image
 write, since the echo of the first request clears the second. Releases 1.0
 to 2.1 lose images in the same case about ten times as often. The proposed
-fix is not in these releases, and no test of the bench covers the case. The
+fix is not in these releases, and no test of the bench covers the case; it
+is mended in releases 1.3 and 2.3 (section 6). The
 two-lane top's setup margin is +4.2 ps.
 
-6. Summary
+6. Releases 1.3 and 2.3
+=======================
+
+Releases 1.3 (one lane) and 2.3 (two lanes) are commit c383a46. They mend a
+fault that releases 1.2 and 2.2 left (Lethem-MINV Design Review, row E1): a
+second core reset that began while the echo of the first one's request was
+still high had its request cleared at once by that echo, so the core could
+take an image transfer that the register side withdrew, and a write could be
+lost. ECO 3 (``eco/eco3/rtl.patch``) raises the request only while the echo
+of the one before is low, and holds the core's side of the crossings in
+reset while such a reset is pending. ``gram_tready`` then opens at most 13
+``reg_clk`` cycles after ``rst_n`` rises in that case, 10 otherwise
+(Lethem-MINV Interface, section 8). The fault needs a synchronizer that
+takes a change one edge late, which zero-delay simulation never does, so it
+is tested by a bench of the crossings with a synchronizer model
+(``make crossings``), where five of ten runs fail without ECO 3 (record
+"ECO 3: reset request after its echo").
+
+Both tops were laid out again. The two-lane top's clock tree builder now has
+a slew limit at the register clock pins, and its layout flow lengthens the
+``clk`` inputs' budgets by 40 ps, since its timer counts the budgets from a
+mean clock arrival 32 ps earlier than sign-off's; sign-off reads the budgets
+as specified. The one-lane top's layout is byte for byte that of run 34,
+built at commit c1e9d82, and the tiles are unchanged.
+
+The layouts were recorded from empty build folders (run 34 for one lane at
+c1e9d82, run 38 for two lanes at 2e70b97), and the release runs built both
+configurations again from empty build folders at c383a46 with the release
+bars:
+
+::
+
+    make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+
+Run 39 (``make signoff``, 52 minutes) gave SIGNOFF PASS for ``minv_tile`` with
+28 checks passed and for ``minv`` with 30, and run 40 (``make signoff-x2``,
+57 minutes) for ``minv_x2_tile`` with 28 and for ``minv_x2`` with 30. Both
+printed ``signoff-checks: 9 passed, 0 failed``, and their final DEFs are byte
+for byte those of runs 34 and 38. ``make handoff`` and ``make handoff-x2``
+then wrote 26 of 26 views each in the same clones, and their checks passed.
+CI passed 40 of 40 steps in a clean clone at 2e70b97, whose later commits
+change records and documents only.
+
+The figures that moved are listed below.
+
+=============================== ==================== ==========================
+Figure                          Releases 1.2 and 2.2 Releases 1.3 and 2.3
+=============================== ==================== ==========================
+Setup at SS, one-lane top       +25.7 ps             +52.1 ps
+Hold at FF, one-lane top        +3.4 ps              +2.5 ps
+Setup at SS, two-lane top       +4.2 ps              +51.7 ps
+Hold at FF, two-lane top        +4.9 ps              +11.0 ps
+Top power at TT, one / two      163.6 / 210.3 mW     163.6 / 210.1 mW
+lanes
+``gram_tready`` after a pair of at most 10 cycles,   at most 13 cycles
+core resets                     with a write lost in
+                                rare cases
+=============================== ==================== ==========================
+
+7. Summary
 ==========
 
 The releases are listed below with their release runs and the number of
@@ -399,5 +460,9 @@ Release Commit  Change                       Run   SIGNOFF PASS, checks passed
 2.2     0a9f6aa ECO 2, crossing release      32    ``minv_x2_tile`` 28,
                 after a core reset                 ``minv_x2`` 30
 1.2     0a9f6aa the same, at one lane        33    ``minv_tile`` 28,
+                                                   ``minv`` 30
+2.3     c383a46 ECO 3, reset request after   40    ``minv_x2_tile`` 28,
+                its echo; tops laid out again      ``minv_x2`` 30
+1.3     c383a46 the same, at one lane        39    ``minv_tile`` 28,
                                                    ``minv`` 30
 ======= ======= ============================ ===== ============================

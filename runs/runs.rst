@@ -80,6 +80,26 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 33  eco2              tile   eco2    sign-off         +34.4    0          +9.8   --        0     7,356
     (release 1.2)
 33  eco2              top    eco2    sign-off         +25.7    0          +3.4   --        0     88,811
+34  eco3 (record)     tile   eco3    sign-off         +34.4    0          +9.8   --        0     7,356
+34  eco3 (record)     top    eco3    sign-off         +52.1    0          +2.5   --        0     88,811
+34  eco3 (record)     x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
+                      tile
+34  eco3 (record)     x2 top eco3    sign-off         +41.2    0          -0.3   --        0     121,905
+35  eco3              x2 top eco3    sign-off         -12.8    --         +7.1   --        --    121,905
+    (development)
+36  eco3              x2 top eco3    sign-off         -17.5    --         +4.6   --        --    121,905
+    (development)
+37  eco3              x2 top eco3    sign-off         +51.7    0          +11.0  --        --    121,905
+    (development)
+38  eco3 (record)     x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
+                      tile
+38  eco3 (record)     x2 top eco3    sign-off         +51.7    0          +11.0  --        0     121,905
+39  eco3              tile   eco3    sign-off         +34.4    0          +9.8   --        0     7,356
+    (release 1.3)
+39  eco3              top    eco3    sign-off         +52.1    0          +2.5   --        0     88,811
+40  eco3              x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
+    (release 2.3)     tile
+40  eco3              x2 top eco3    sign-off         +51.7    0          +11.0  --        0     121,905
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -134,6 +154,22 @@ configurations from empty build folders at commit 1d3bfe8 and signed them
 off with ``--record``. Runs 32 and 33 are releases 2.2 and 1.2: the same
 builds signed off with the release bars at commit 0a9f6aa, which adds the
 recorded figures and documents and rebuilt nothing.
+
+Runs 34 to 37 are ECO 3 (record "ECO 3: reset request after its echo").
+Run 34 built both configurations from empty build folders at commit
+c1e9d82 with ``--record``; the one-lane levels and the two-lane tile passed,
+and the two-lane top failed hold by 0.3 ps and the clock slew limit (80.8
+ps at TT). Runs 35 to 37 are development layouts of the two-lane top in a
+copy of run 34's build folder, with sign-off's slack, clocks and electrical
+groups only (a slew limit for the tree builder, then the ECO's hold margin,
+then a layout margin on the clk inputs' budgets); the one-lane top's layout
+came out byte for byte that of run 34 in runs 36 and 37. Run 38 built the
+two-lane configuration from an empty build folder at commit 2e70b97 with
+``--record``. Runs 39 and 40 are releases 1.3 and 2.3: both configurations
+built again from empty build folders at commit c383a46 with the release
+bars, with final DEFs byte for byte those of runs 34 and 38. Runs 34 and 38
+wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
+change.
 
 The sign-off command keeps its record of each level's main figures in
 ``runs/signoff.csv``, one row for each level and figure with no run column,

@@ -12,41 +12,41 @@ off, and they differ only in `LANES`, the multiply-accumulate lanes of a tile.
 
 | Configuration | Tile / top | Interval | Instances for four carriers | Release |
 |---|---|---|---|---|
-| One lane | `minv_tile` / `minv` | 128 cycles (7.68 M matrices/s) | 4 | 1.2 (ECO 1 and ECO 2, top laid out again) |
-| Two lanes | `minv_x2_tile` / `minv_x2` | 64 cycles (15.36 M matrices/s) | 2 | 2.2 (ECO 1 and ECO 2, top laid out again) |
+| One lane | `minv_tile` / `minv` | 128 cycles (7.68 M matrices/s) | 4 | 1.3 (ECO 1 to ECO 3) |
+| Two lanes | `minv_x2_tile` / `minv_x2` | 64 cycles (15.36 M matrices/s) | 2 | 2.3 (ECO 1 to ECO 3) |
 
 <img src="runs/top_routed_units.png" width="640" alt="Routed one-lane top, cells coloured by unit">
 
-The routed one-lane top of release 1.2, its eight tiles below the SRAM row
-(drawn by `make picture-top` from the layout of run 31, which run 33
-signed off).
+The routed one-lane top of release 1.3, its eight tiles below the SRAM row
+(drawn by `make picture-top` from the layout of run 34, which the release
+run 39 rebuilt byte for byte).
 
 ## Targets
 
 The table sets the specification's targets against the release runs of
-releases 1.2 and 2.2 at commit 0a9f6aa, run 33 for one lane and run 32 for
-two, read from their sign-off reports and own-check logs (record "ECO 2:
-crossing release after a reset"). The tiles' figures are unchanged from
+releases 1.3 and 2.3 at commit c383a46, run 39 for one lane and run 40 for
+two, read from their sign-off reports and own-check logs (record "ECO 3:
+reset request after its echo"). The tiles' figures are unchanged from
 release 2.1. The diagonal path comes from the unit tests. Figures marked
 (est.) rest on the SRAM's typical-only view.
 
-| Target | Bar (one / two lanes) | One lane, run 33 | Two lanes, run 32 |
+| Target | Bar (one / two lanes) | One lane, run 39 | Two lanes, run 40 |
 |---|---|---|---|
 | Interval x lanes | at most 128; interval at most 128 / 64 | 128 x 1 | 64 x 2 |
 | Diagonal path | at most 14 cycles | 13 to 14 (unit chain test) | 13 (`make x2-unit`) |
-| Setup at SS, `func`: top / tile / flat | 0 ps | +25.7 / +34.4 / +25.2 ps | +4.2 / +35.3 / +11.4 ps |
-| Hold at FF, `func` and `shift`: top / tile / flat | 0 ps | +3.4 / +9.8 / +3.4 ps | +4.9 / +10.1 / +4.9 ps |
-| Shift mode (100 MHz), setup at SS: top / tile | 0 ps | +125.7 ps / +5.71 ns | +152.6 ps / +5.71 ns |
-| Output ports, setup at SS / hold at FF | 0 ps | +201.4 / +24.0 ps | +97.2 / +24.0 ps |
-| Clock slew at TT / largest port-register skew | 60 ps / 50.9 ps | 38.1 / 14.3 ps | 29.6 / 31.5 ps |
-| Step of the tiles' clock arrivals, SS / FF | at most 30 ps | 15.5 / 18.8 ps | 13.8 / 12.6 ps |
+| Setup at SS, `func`: top / tile / flat | 0 ps | +52.1 / +34.4 / +34.3 ps | +51.7 / +35.3 / +39.9 ps |
+| Hold at FF, `func` and `shift`: top / tile / flat | 0 ps | +2.5 / +9.8 / +2.5 ps | +11.0 / +10.1 / +11.0 ps |
+| Shift mode (100 MHz), setup at SS: top / tile | 0 ps | +165.1 ps / +5.71 ns | +142.0 ps / +5.71 ns |
+| Output ports, setup at SS / hold at FF | 0 ps | +179.5 / +17.9 ps | +167.6 / +27.7 ps |
+| Clock slew at TT / largest port-register skew | 60 ps / 50.9 ps | 33.9 / 19.7 ps | 39.4 / 19.7 ps |
+| Step of the tiles' clock arrivals, SS / FF | at most 30 ps | 15.8 / 7.3 ps | 18.2 / 15.3 ps |
 | Cells, tile logic (placed) | at most 54,000 | 24,678 (28,144) | 35,466 (41,690) |
-| Cells, top's own logic (placed) | at most 74,000 | 36,721 (65,021) | 36,791 (64,516) |
-| Cells, all levels | about 230,000 | 234,145 | 320,519 |
+| Cells, top's own logic (placed) | at most 74,000 | 36,768 (63,919) | 36,675 (67,955) |
+| Cells, all levels | about 230,000 | 234,192 | 320,403 |
 | Die area, tile / top | 7,360 / 88,900 um2; 10,900 / 123,000 um2 | 7,356.1 / 88,810.6 um2 | 10,788.3 / 121,905.5 um2 |
-| SLVT share, tile / top | at most 28% | 11.5% / 7.4% | 16.7% / 7.5% |
-| Static drop, tile + top, VDD / VSS | at most 1.0 + 2.0 = 3.0% | 1.76% / 2.07% (est.) | 2.06% / 2.06% (est.) |
-| Power at TT, workload, tile / top | none | 13.05 / 163.6 mW (est.) | 18.68 / 210.3 mW (est.) |
+| SLVT share, tile / top | at most 28% | 11.5% / 6.9% | 16.7% / 5.0% |
+| Static drop, tile + top, VDD / VSS | at most 1.0 + 2.0 = 3.0% | 1.76% / 2.03% (est.) | 2.09% / 2.07% (est.) |
+| Power at TT, workload, tile / top | none | 13.05 / 163.6 mW (est.) | 18.68 / 210.1 mW (est.) |
 | Scan chains shifting, routed top | 36 | 36 of 36 | 36 of 36 |
 | Coverage, lines / branches, top | 90% | 99.5% / 99.0% | 99.5% / 99.0% |
 | Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 26/30, 18/20 |
@@ -54,23 +54,25 @@ release 2.1. The diagonal path comes from the unit tests. Figures marked
 
 ## Status
 
-Releases 1.2 and 2.2 mend the image crossing after a core reset (ECO 2) and
-derive a register-reset minimum of 5 `reg_clk` cycles. Run 31 gave SIGNOFF
-PASS at all four levels with `--record` and 9 of 9 own checks in each
-configuration. Release runs 32 and 33 (release bars, commit 0a9f6aa) gave
-SIGNOFF PASS at all four levels (tiles 28 checks passed, tops 30), and all
-nine own checks passed in each.
+Releases 1.3 and 2.3 mend the loss of an image write after two close core
+resets (ECO 3, design review row E1) and lay both tops out again; the
+two-lane top's setup margin rose from +4.2 to +51.7 ps. Release runs 39 (one lane) and 40 (two lanes) built both configurations from empty build folders in clean clones at commit c383a46 and gave SIGNOFF PASS at all four levels with the release bars (tiles 28 checks passed, tops 30), with all nine own checks passing in each and final layouts byte for byte those recorded in runs 34 and 38. `make handoff` and `make handoff-x2` then wrote 26 of 26 views each, and their checks passed.
 `signoff/pending` is empty. These items stay open.
 
-* Two core resets a few ns apart can still lose an image write: the echo of
-  the first reset's request clears the second's, and the core takes a
-  withdrawn transfer (Lethem-MINV Design Review, row E1, high). A fix is
-  proposed there and is not in these releases; releases 1.0 to 2.1 lose
-  images in the same case about ten times as often.
+* The fault of row E1 needs a synchronizer that takes a change one edge
+  late, so only the crossing bench, with its synchronizer model, shows it;
+  the sign-off bench has no metastability. That bench joins the reset block,
+  the register block, the crossings and the feeder, not the whole top, and
+  the bounds of 10 and 13 `reg_clk` cycles to `gram_tready` after a core
+  reset are derived with a metastable first stage in every synchronizer
+  (Lethem-MINV Specification, section 7.1) and were measured at most 7.89
+  and 10.60 cycles over 48,000 random episodes.
 * The core's crossing leaves a core reset one `clk` edge after the last
-  possible fall of the cut request (row E2), and the two-lane top's setup
-  margin is +4.2 ps, on the `inv_tready` input; the one-lane top's fell from
-  +77.6 to +25.7 ps with the new layout.
+  possible fall of the cut request (row E2). The one-lane top's hold margin
+  is +2.5 ps.
+* The two-lane top's layout flow lengthens the `clk` inputs' budgets by
+  40 ps, because its timer counts them from a mean clock arrival 32 ps
+  earlier than sign-off's; sign-off reads the budgets as specified.
 * The SRAM has a typical timing view only, so its paths, the power and the
   drop are estimates (Lethem-MINV Integration Notes, known limits).
 * Above a condition number of about 10^6 the output is not the inverse and
@@ -87,10 +89,6 @@ nine own checks passed in each.
 * Sign-off refuses a bench that binds into the design, so the collector
   margin and the survivors' bound checks run only in the project's checked
   bench (`make bench-checks`) and count for no mutant.
-* The release runs built their layouts from an empty build folder at commit
-  1d3bfe8 with `--record` (run 31), and signed off with the release bars at
-  0a9f6aa, which adds only the recorded figures and documents, without
-  rebuilding (the command refuses `--record` with `--release`).
 
 ## Releases
 
@@ -105,6 +103,7 @@ CI; it runs at commit b51b007 (release 2.1).
 | 2.0 | bf45bed | two-lane derivative | 26 | SIGNOFF PASS `minv_x2_tile`, `minv_x2` |
 | 2.1 | 9574fa0 | test closure, no RTL or layout change | 28, 29 | SIGNOFF PASS at all four levels |
 | 1.2, 2.2 | 0a9f6aa | ECO 2: crossing release after a core reset; `reg_rst_n` at least 5 cycles | 32, 33 | SIGNOFF PASS at all four levels |
+| 1.3, 2.3 | c383a46 | ECO 3: reset request raised only after its echo has fallen; both tops laid out again | 39, 40 | SIGNOFF PASS at all four levels |
 
 ## Test command
 
@@ -114,12 +113,13 @@ make ci
 
 CI runs `make ci`: in three lanes of up to four threads, the unit tests, the
 sign-off command's lock, design, bench, coverage and mutant checks on the
-patched copy, the bad inputs of ECO 1 and ECO 2, the two-lane derivative's
-bench, synthesis and placement with
-the early sign-off and the equivalence proof, the checked bench, the accuracy
-targets, the proofs and the bad input of every own check. It ends with
-`ci: N passed, N failed`; at commit 0a9f6aa it passed 36 of 36 steps in a
-clean clone in 28.5 minutes, beside the release runs.
+patched copy, the bad inputs of ECO 1 and ECO 2, the crossing bench with its
+bad inputs (`make crossings`, `crossings-bad`, `crossings-fourstate`,
+`crossings-fourstate-bad`), the two-lane derivative's bench, synthesis and
+placement with the early sign-off and the equivalence proof, the checked
+bench, the accuracy targets, the proofs and the bad input of every own
+check. It ends with `ci: N passed, N failed`; at commit 2e70b97 it passed 40
+of 40 steps in a clean clone in 16.8 minutes, beside a layout run.
 
 `make signoff` builds the one-lane levels to GDS from the patched copy, runs
 the sign-off command and the own checks (`make signoff-checks`), and fails if any
@@ -136,8 +136,8 @@ simulation and equivalence tools that `tools/README.rst` lists by step.
 ## Repository
 
 `rtl/` and `tb/` hold the RTL and top testbench of release 1.0, `eco/` and
-`derivative/` the patches of ECO 1 and ECO 2 and of the two-lane copy, `model/` and `tests/` the
-reference model, cases, unit tests, proofs and bound checks, `constraints/`
+`derivative/` the patches of ECO 1 to ECO 3 and of the two-lane copy, `model/` and `tests/` the
+reference model, cases, unit tests, crossing bench, proofs and bound checks, `constraints/`
 and `flow/` the SDC and layout scripts, `scripts/` the own checks, `signoff/`
 and `designs/` the sign-off configurations and locked limits, `doc/` the
 specification, interface, integration notes, design review and release
