@@ -70,8 +70,10 @@ FLOW_FILES  = tools/tools.mk flow/common.mk $(wildcard flow/*.tcl)
 FORCE:
 
 # $(call stamp,file list)
-stamp = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Several makes may hash one stamp at once (the integration lanes do), so
+# each writes its own temporary file, named by its shell's process id.
+stamp = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Checks bound into the RTL's modules (tests/bench), compiled with the
 # sign-off bench into a bench of the project's own
