@@ -419,8 +419,12 @@ Run 39 (``make signoff``, 52 minutes) gave SIGNOFF PASS for ``minv_tile`` with
 printed ``signoff-checks: 9 passed, 0 failed``, and their final DEFs are byte
 for byte those of runs 34 and 38. ``make handoff`` and ``make handoff-x2``
 then wrote 26 of 26 views each in the same clones, and their checks passed.
-CI passed 40 of 40 steps in a clean clone at 2e70b97, whose later commits
-change records and documents only.
+Commit c8ee771 mends the Makefile's stamp rule, which failed one step of an
+integration run when two of its lanes hashed one stamp at once; the other
+commits after c383a46 change records and documents only. Runs 41 and 42
+built both configurations again at c8ee771 from empty build folders with
+the release bars and gave the same verdicts, own checks and final DEFs, and
+CI passed 40 of 40 steps in a clean clone there.
 
 The figures that moved are listed below.
 

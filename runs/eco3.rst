@@ -168,6 +168,10 @@ Run    Commit     What ran
                   1.3)
 40     c383a46    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release``
                   (release 2.3)
+41     c8ee771    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+                  (confirmation at the stamp rule's mend)
+42     c8ee771    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release``
+                  (the same)
 ====== ========== ============================================================
 
 Run 38 gave SIGNOFF PASS for ``minv_x2_tile`` (27 checks passed) and
@@ -181,6 +185,28 @@ passing against those rows), ``signoff-checks: 9 passed, 0 failed`` in each,
 and final DEFs byte for byte those of runs 34 and 38. ``make handoff`` and
 ``make handoff-x2`` then wrote 26 of 26 views each in the same clones, and
 their checks passed.
+
+The integration service ran commit d48e36d and failed one step of 40:
+``ci-bench`` stopped after one second with ``mv: cannot stat
+'build/minv/src.stamp.new'``. The three lanes of ``make ci`` start together,
+and every make hashes the shared source stamps into one temporary file name,
+so one lane moved the file that another was about to move; the local clean
+clones had passed 40 of 40 twice. Commit c8ee771 names the temporary file by
+the shell's process id. With a 30 MB input and three makes at once, 180 runs
+of the old rule failed 73 times and of the new one none. At c8ee771 CI passed
+40 of 40 steps in a clean clone (17.3 minutes). Runs 41 and 42 built both
+configurations from empty build folders in clean clones at c8ee771 with the
+release bars, side by side: SIGNOFF PASS at all four levels (tiles 28
+checks passed, tops 30), ``signoff-checks: 9 passed, 0 failed`` in each,
+final DEFs byte for byte those of runs 39 and 40, and every figure of the
+four reports equal to runs 39 and 40 but the bench's time and the two-lane
+tile's mutant share. That tile's mutant 15 (``u_rsqrt.rounded[17]`` stuck
+at 1 in ``rounded > 26'h7FFFFF``, which cannot change the comparison, since
+the constant's low 23 bits are all ones) was proved equivalent by the
+sign-off command in run 40 (27 of 30 caught) and left a survivor in run 42
+(26 of 30, 929 s against 668 s for the mutant check), as in release 2.1, so
+whether its proof ends depends on the machine's load; both pass the bar of
+85%.
 
 The tops' figures are listed below (runs 34 and 38; the tiles' equal release
 2.1's).

@@ -100,6 +100,11 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 40  eco3              x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
     (release 2.3)     tile
 40  eco3              x2 top eco3    sign-off         +51.7    0          +11.0  --        0     121,905
+41  eco3              tile   eco3    sign-off         +34.4    0          +9.8   --        0     7,356
+41  eco3              top    eco3    sign-off         +52.1    0          +2.5   --        0     88,811
+42  eco3              x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
+                      tile
+42  eco3              x2 top eco3    sign-off         +51.7    0          +11.0  --        0     121,905
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -167,8 +172,10 @@ came out byte for byte that of run 34 in runs 36 and 37. Run 38 built the
 two-lane configuration from an empty build folder at commit 2e70b97 with
 ``--record``. Runs 39 and 40 are releases 1.3 and 2.3: both configurations
 built again from empty build folders at commit c383a46 with the release
-bars, with final DEFs byte for byte those of runs 34 and 38. Runs 34 and 38
-wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
+bars, with final DEFs byte for byte those of runs 34 and 38. Runs 41 and 42
+built both configurations again from empty build folders at commit c8ee771,
+which mends the stamp rule that failed an integration run, with the release
+bars and the same final DEFs. Runs 34 and 38 wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
 change.
 
 The sign-off command keeps its record of each level's main figures in

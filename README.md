@@ -49,7 +49,7 @@ release 2.1. The diagonal path comes from the unit tests. Figures marked
 | Power at TT, workload, tile / top | none | 13.05 / 163.6 mW (est.) | 18.68 / 210.1 mW (est.) |
 | Scan chains shifting, routed top | 36 | 36 of 36 | 36 of 36 |
 | Coverage, lines / branches, top | 90% | 99.5% / 99.0% | 99.5% / 99.0% |
-| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 26/30, 18/20 |
+| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 27/30, 18/20 (26/30 in run 42) |
 | Sign-off verdict, release bars, tile / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
 
 ## Status
@@ -57,6 +57,11 @@ release 2.1. The diagonal path comes from the unit tests. Figures marked
 Releases 1.3 and 2.3 mend the loss of an image write after two close core
 resets (ECO 3, design review row E1) and lay both tops out again; the
 two-lane top's setup margin rose from +4.2 to +51.7 ps. Release runs 39 (one lane) and 40 (two lanes) built both configurations from empty build folders in clean clones at commit c383a46 and gave SIGNOFF PASS at all four levels with the release bars (tiles 28 checks passed, tops 30), with all nine own checks passing in each and final layouts byte for byte those recorded in runs 34 and 38. `make handoff` and `make handoff-x2` then wrote 26 of 26 views each, and their checks passed.
+Commit c8ee771 mends the stamp rule of the Makefile, which failed one step of
+an integration run when two lanes hashed one stamp at once; runs 41 and 42
+built both configurations again at that commit from empty build folders with
+the release bars and gave the same verdicts, own checks and final layouts
+(record "ECO 3: reset request after its echo").
 `signoff/pending` is empty. These items stay open.
 
 * The fault of row E1 needs a synchronizer that takes a change one edge
@@ -82,6 +87,10 @@ two-lane top's setup margin rose from +4.2 to +51.7 ps. Release runs 39 (one lan
   the largest errors found are 2.94e-4 and 4.84e-3 (integration notes, known
   limits). `make accuracy` checks measured limits on seeded packets, not
   these bounds.
+* The two-lane tile's mutant 15 cannot change its comparison, but whether
+  the sign-off command proves it equivalent depends on the machine's load:
+  proved in run 40 (27 of 30 caught), a survivor in run 42 (26 of 30, as in
+  release 2.1).
 * Mutants stand at the bar at the top (26 of 30 in both configurations). No
   legal case was found for any survivor. Mutant 109's bounded search is
   undecided from its first bank write, and its miter fails on a bad input
@@ -118,8 +127,8 @@ bad inputs (`make crossings`, `crossings-bad`, `crossings-fourstate`,
 `crossings-fourstate-bad`), the two-lane derivative's bench, synthesis and
 placement with the early sign-off and the equivalence proof, the checked
 bench, the accuracy targets, the proofs and the bad input of every own
-check. It ends with `ci: N passed, N failed`; at commit 2e70b97 it passed 40
-of 40 steps in a clean clone in 16.8 minutes, beside a layout run.
+check. It ends with `ci: N passed, N failed`; at commit c8ee771 it passed 40
+of 40 steps in a clean clone in 17.3 minutes.
 
 `make signoff` builds the one-lane levels to GDS from the patched copy, runs
 the sign-off command and the own checks (`make signoff-checks`), and fails if any
