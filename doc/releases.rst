@@ -424,7 +424,8 @@ integration run when two of its lanes hashed one stamp at once; the other
 commits after c383a46 change records and documents only. Runs 41 and 42
 built both configurations again at c8ee771 from empty build folders with
 the release bars and gave the same verdicts, own checks and final DEFs, and
-CI passed 40 of 40 steps in a clean clone there.
+CI passed 40 of 40 steps in a clean clone there. Runs 43 and 44 built them again
+at commit 28c7729 on a new machine, with the same verdicts and figures.
 
 The figures that moved are listed below.
 

@@ -172,6 +172,10 @@ Run    Commit     What ran
                   (confirmation at the stamp rule's mend)
 42     c8ee771    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release``
                   (the same)
+43     28c7729    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+                  (confirmation on a new machine)
+44     28c7729    ``make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release``
+                  (the same)
 ====== ========== ============================================================
 
 Run 38 gave SIGNOFF PASS for ``minv_x2_tile`` (27 checks passed) and
@@ -207,6 +211,25 @@ sign-off command in run 40 (27 of 30 caught) and left a survivor in run 42
 (26 of 30, 929 s against 668 s for the mutant check), as in release 2.1, so
 whether its proof ends depends on the machine's load; both pass the bar of
 85%.
+
+Runs 43 and 44 built both configurations once more from empty build folders
+in clean clones at commit 28c7729 (records and documents only after
+c8ee771), side by side on a new machine of 15 cores and 48 GB, where the
+build folders of runs 39 to 42 no longer existed. Both gave SIGNOFF PASS at
+all four levels with the release bars (tiles 28 checks passed, tops 30) and
+``signoff-checks: 9 passed, 0 failed`` in 67 and 70 minutes. Every figure of
+the four levels' record rows equals its row to the file's six digits, the
+tops' slack, power, drop and cell figures equal those of runs 39 and 40, and
+``make picture-top`` and ``make picture-x2`` drew the committed pictures of
+runs 34 and 38 byte for byte. The two-lane tile's mutant 15 survived again
+(26 of 30). The final DEFs' SHA-256 sums, for comparison by later runs:
+
+::
+
+    c40738cf3895bd1c55e845257ad10a8c1d5d99b41baa24ef283d8f247d089e97  minv_tile
+    3b59c296a020ee5405d52e1c5976132c874ed27a2483f51e2cdc2119ba86ae15  minv
+    e5107d2b440ae113c05e85cbb3aebc6f0e57fbd5bf4dc1038ab581d35d625fd7  minv_x2_tile
+    64485a5b5537b4c183272fb4db3d619a18ea72c269f56052e6a172e76ce4e2b1  minv_x2
 
 The tops' figures are listed below (runs 34 and 38; the tiles' equal release
 2.1's).

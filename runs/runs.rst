@@ -175,7 +175,9 @@ built again from empty build folders at commit c383a46 with the release
 bars, with final DEFs byte for byte those of runs 34 and 38. Runs 41 and 42
 built both configurations again from empty build folders at commit c8ee771,
 which mends the stamp rule that failed an integration run, with the release
-bars and the same final DEFs. Runs 34 and 38 wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
+bars and the same final DEFs. Runs 43 and 44 built them again from empty build folders at
+commit 28c7729 on a new machine with the release bars and gave the same
+verdicts and record figures. Runs 34 and 38 wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
 change.
 
 The sign-off command keeps its record of each level's main figures in

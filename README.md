@@ -49,7 +49,7 @@ release 2.1. The diagonal path comes from the unit tests. Figures marked
 | Power at TT, workload, tile / top | none | 13.05 / 163.6 mW (est.) | 18.68 / 210.1 mW (est.) |
 | Scan chains shifting, routed top | 36 | 36 of 36 | 36 of 36 |
 | Coverage, lines / branches, top | 90% | 99.5% / 99.0% | 99.5% / 99.0% |
-| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 27/30, 18/20 (26/30 in run 42) |
+| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 27/30, 18/20 (26/30 in runs 42 and 44) |
 | Sign-off verdict, release bars, tile / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
 
 ## Status
@@ -61,7 +61,9 @@ Commit c8ee771 mends the stamp rule of the Makefile, which failed one step of
 an integration run when two lanes hashed one stamp at once; runs 41 and 42
 built both configurations again at that commit from empty build folders with
 the release bars and gave the same verdicts, own checks and final layouts
-(record "ECO 3: reset request after its echo").
+(record "ECO 3: reset request after its echo"). Runs 43 and 44 did the same
+at commit 28c7729 on a new machine, with the same verdicts, own checks and
+figures.
 `signoff/pending` is empty. These items stay open.
 
 * The fault of row E1 needs a synchronizer that takes a change one edge
@@ -89,8 +91,8 @@ the release bars and gave the same verdicts, own checks and final layouts
   these bounds.
 * The two-lane tile's mutant 15 cannot change its comparison, but whether
   the sign-off command proves it equivalent depends on the machine's load:
-  proved in run 40 (27 of 30 caught), a survivor in run 42 (26 of 30, as in
-  release 2.1).
+  proved in run 40 (27 of 30 caught), a survivor in runs 42 and 44 (26 of
+  30, as in release 2.1).
 * Mutants stand at the bar at the top (26 of 30 in both configurations). No
   legal case was found for any survivor. Mutant 109's bounded search is
   undecided from its first bank write, and its miter fails on a bad input
