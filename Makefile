@@ -355,10 +355,18 @@ SCAN_BUILD        := $(abspath $(BUILD))/scan_sim$(VARIANT)
 SCAN_TILE_RESULTS := $(abspath $(TILE_RESULTS))
 SCAN_TOP_RESULTS  := $(abspath $(SIGNED_RESULTS))
 FOURSTATE_BUILD   := $(abspath $(BUILD))/fourstate$(VARIANT)
+FOURSTATE_DESIGN  := designs/$(TOP_LEVEL).json
+ifeq ($(DERIVATIVE),x2)
+FOURSTATE_SRC     := $(X2_SRC)
+FOURSTATE_SOURCES := $(X2)/src.done
+else
+FOURSTATE_SRC     := $(ONE_SRC)
+FOURSTATE_SOURCES := $(ONE)/src.done
+endif
 include tools/scan_shift.mk
 include tools/fourstate_run.mk
 
-fourstate $(FOURSTATE_BAD)/rtl.done: $(ONE)/src.done
+fourstate $(FOURSTATE_BAD)/rtl.done: $(FOURSTATE_SOURCES)
 
 # Resets and crossings with modelled synchronizers, and their four-state
 # power-up run
@@ -367,9 +375,47 @@ include tools/crossings_run.mk
 # The four-state run on the routed netlists of the signed-off top and the tile
 .PHONY: fourstate-netlist
 fourstate-netlist: $(SCAN_CELLS)
-	$(call fourstate_run,$(FOURSTATE_BUILD)/netlist,$(abspath $(SIGNED_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v) \
-	  $(foreach cells,$(SCAN_CELLS),-v $(cells))); \
-	test $$status -eq 0 && grep -q '^FOURSTATE PASSED' $(FOURSTATE_BUILD)/netlist/run.log
+	$(call fourstate_orders,$(FOURSTATE_BUILD)/netlist,$(abspath $(SIGNED_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v) \
+	  $(foreach cells,$(SCAN_CELLS),-v $(cells)))
+
+# The four-state run on the synthesized netlists of the top and the tile,
+# which CI can build. The tile's modules are renamed, since the two netlists
+# were synthesized apart and share module names.
+FOURSTATE_SYNTH_TILE := $(FOURSTATE_BUILD)/synth/minv_tile.v
+
+$(FOURSTATE_SYNTH_TILE): $(TILE)/synth/minv_tile.v tests/fourstate/prefix_modules.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/fourstate/prefix_modules.py $< minv_tile tile_ $@
+
+.PHONY: fourstate-synth fourstate-synth-bad
+fourstate-synth: $(TOP)/synth/minv.v $(FOURSTATE_SYNTH_TILE) $(SCAN_CELLS)
+	$(call fourstate_orders,$(FOURSTATE_BUILD)/synth,$(abspath $(TOP)/synth/minv.v) $(FOURSTATE_SYNTH_TILE) \
+	  $(foreach cells,$(SCAN_CELLS),-v $(cells)))
+
+# The same run on the top synthesized from its sources with ECO 4's patch
+# taken back out must fail with gram_tready unknown
+FOURSTATE_NO_ECO4 := $(FOURSTATE_BUILD)/no_eco4
+
+$(FOURSTATE_NO_ECO4)/rtl.done: $(FOURSTATE_SOURCES) eco/eco4/rtl.patch
+	rm -rf $(FOURSTATE_NO_ECO4)
+	mkdir -p $(FOURSTATE_NO_ECO4)
+	cp -r $(FOURSTATE_SRC)/rtl $(FOURSTATE_NO_ECO4)/rtl
+	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(FOURSTATE_NO_ECO4) -i $(abspath eco/eco4/rtl.patch)
+	touch $@
+
+$(FOURSTATE_NO_ECO4)/synth/minv.v: $(FOURSTATE_NO_ECO4)/rtl.done
+	$(call synthesize,minv,$(FOURSTATE_NO_ECO4)/synth,$(TOP_SDC),$(patsubst $(RTL_DIR)/%,$(FOURSTATE_NO_ECO4)/rtl/%,$(sort $(wildcard $(RTL_DIR)/*.sv))),minv_tile,$(SRAM_LIB))
+
+fourstate-synth-bad: $(FOURSTATE_NO_ECO4)/synth/minv.v $(FOURSTATE_SYNTH_TILE) $(SCAN_CELLS)
+	$(call fourstate_run,$(FOURSTATE_NO_ECO4)/together,$(FOURSTATE_NO_ECO4)/synth/minv.v $(FOURSTATE_SYNTH_TILE) \
+	  $(foreach cells,$(SCAN_CELLS),-v $(cells)),together); \
+	test $$status -ne 0 && grep -q '^FOURSTATE FAILED' $(FOURSTATE_NO_ECO4)/together/run.log && \
+	grep -Eq '^gram_tready +unknown at +[1-9]' $(FOURSTATE_NO_ECO4)/together/run.log && echo "the top without ECO 4 failed as it must"
+
+# The two-lane derivative's four-state runs
+.PHONY: fourstate-x2 fourstate-synth-x2 fourstate-synth-bad-x2
+fourstate-x2 fourstate-synth-x2 fourstate-synth-bad-x2:
+	$(MAKE) --no-print-directory DERIVATIVE=x2 $(subst -x2,,$@)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -459,13 +505,17 @@ final-scan:
 	$(call verdict,scan-shift,$$status,$$figure)
 
 final-fourstate:
-	@mkdir -p $(SIGNOFF_CHECKS_OUT); rm -f $(FOURSTATE_BUILD)/netlist/run.log
+	@mkdir -p $(SIGNOFF_CHECKS_OUT); rm -rf $(FOURSTATE_BUILD)/netlist
 	@$(MAKE) --no-print-directory fourstate-netlist > $(SIGNOFF_CHECKS_OUT)/fourstate.log 2>&1; status=$$?; \
-	log=$(FOURSTATE_BUILD)/netlist/run.log; \
-	figure=$$(sed -n 's/, end at .*//p' $$log 2>/dev/null | head -1); \
-	unknown=$$(awk '$$2 == "unknown" && $$4 > 0 { printf "%s%s at %d", sep, $$1, $$4; sep = ", " }' $$log 2>/dev/null); \
-	figure="$${figure:+$$figure, control outputs unknown: $${unknown:-none}}"; \
-	figure="$${figure:-no summary in $$log}"; \
+	passed=0; unknown=; \
+	for order in $(FOURSTATE_ORDERS); do \
+	  log=$(FOURSTATE_BUILD)/netlist/$$order/run.log; \
+	  grep -q '^FOURSTATE PASSED' $$log 2>/dev/null && passed=$$((passed + 1)); \
+	  unknown="$$unknown$$(awk -v order=$$order '$$2 == "unknown" && $$4 > 0 { printf " %s %s at %d;", order, $$1, $$4 }' $$log 2>/dev/null)"; \
+	done; \
+	[ $$passed -eq $(words $(FOURSTATE_ORDERS)) ] || status=1; \
+	figure=$$(sed -n 's/, end at .*//p' $(FOURSTATE_BUILD)/netlist/together/run.log 2>/dev/null | head -1); \
+	figure="$$passed of $(words $(FOURSTATE_ORDERS)) power-up orders passed at the minimum reset lengths, together: $${figure:-no summary}, control outputs unknown:$${unknown:- none}"; \
 	$(call verdict,fourstate,$$status,$$figure)
 
 final-flat-timing:
@@ -567,8 +617,10 @@ SIGNOFF_JOBS ?= 8
 CI_SIMULATION := ci-bench bench-checks-minv eco1-bench-bad eco2-bench-bad ci-unit-tile ci-unit-top ci-gates-bad fourstate fourstate-bad \
 		 crossings crossings-bad crossings-fourstate crossings-fourstate-bad
 CI_LAYOUT     := gpl-tile checks checks-bad equivalence-tile equivalence-tile-bad ci-early-tile ci-early-top \
+		 fourstate-synth fourstate-synth-bad \
 		 accuracy rsqrt-sweep accuracy-bad tile-proofs tile-proofs-bad top-proofs-bad tile-checks-bad
-CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad top-checks-bad x2-lanes-bad x2-enable-bad x2-crossing-bad ci-early-x2-tile ci-early-x2-top
+CI_X2         := ci-x2-bench bench-checks-x2 collector-margin-bad bench-report-bad x2-unit x2-smoke x2-assert-bad top-checks-bad x2-lanes-bad x2-enable-bad x2-crossing-bad ci-early-x2-tile ci-early-x2-top \
+		 fourstate-x2 fourstate-synth-x2 fourstate-synth-bad-x2
 CI_STEPS      := $(CI_SIMULATION) $(CI_LAYOUT) $(CI_X2)
 
 ci:

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The released bench, built with the top's copy in which the RTL patches of
-# ECO 3 and ECO 2 are taken back out (release 1.1's RTL)
+# ECO 4, ECO 3 and ECO 2 are taken back out (release 1.1's RTL)
 ECO2_BAD       := $(BUILD)/minv_eco2/bench_bad
 ECO2_BAD_BENCH := $(ECO2_BAD)/verilator/minv_tb
 ECO2_TESTS     := $(filter-out image_resets,$(shell $(PYTHON) -c 'import json; print(" ".join(e.split()[0][6:] for e in json.load(open("designs/minv.json"))["bench"]["plusargs"]))')) \
@@ -25,11 +25,12 @@ eco2_plusargs = $$($(PYTHON) -c 'import json, sys; runs = json.load(open("$(1)")
 # Bench on the copy without ECO 2
 # ----------------------------------------------------------------------------
 
-$(ECO2_BAD)/rtl.done: $(ONE)/src.done eco/eco2/rtl.patch eco/eco3/rtl.patch
+$(ECO2_BAD)/rtl.done: $(ONE)/src.done eco/eco2/rtl.patch eco/eco3/rtl.patch eco/eco4/rtl.patch
 	rm -rf $(ECO2_BAD)/rtl
 	mkdir -p $(ECO2_BAD)/rtl
 	cp $(ONE_SRC)/rtl/minv_reset.sv $(ONE_SRC)/rtl/minv_image_crossing.sv $(ONE_SRC)/rtl/minv_status_crossing.sv \
 	  $(ECO2_BAD)/rtl/
+	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO2_BAD) -i $(abspath eco/eco4/rtl.patch)
 	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO2_BAD) -i $(abspath eco/eco3/rtl.patch)
 	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO2_BAD) -i $(abspath eco/eco2/rtl.patch)
 	touch $@

@@ -148,15 +148,16 @@ x2-enable-bad-%: $(X2_BAD)/enable/verilator/minv_tb
 # Image after a core reset, ECO 2 at two lanes
 # ----------------------------------------------------------------------------
 
-# The derivative's copy with the RTL patches of ECO 3 and ECO 2 taken back
-# out. Exactly the runs that fail without ECO 2 at one lane must fail here,
-# with the same messages (ECO2_BAD_MESSAGES_*), and every other run must
-# pass.
-$(X2_BAD)/crossing/rtl.done: $(X2)/src.done eco/eco2/rtl.patch eco/eco3/rtl.patch
+# The derivative's copy with the RTL patches of ECO 4, ECO 3 and ECO 2
+# taken back out. Exactly the runs that fail without ECO 2 at one lane must
+# fail here, with the same messages (ECO2_BAD_MESSAGES_*), and every other
+# run must pass.
+$(X2_BAD)/crossing/rtl.done: $(X2)/src.done eco/eco2/rtl.patch eco/eco3/rtl.patch eco/eco4/rtl.patch
 	rm -rf $(X2_BAD)/crossing/rtl
 	mkdir -p $(X2_BAD)/crossing/rtl
 	cp $(X2_SRC)/rtl/minv_reset.sv $(X2_SRC)/rtl/minv_image_crossing.sv $(X2_SRC)/rtl/minv_status_crossing.sv \
 	  $(X2_BAD)/crossing/rtl/
+	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(X2_BAD)/crossing -i $(abspath eco/eco4/rtl.patch)
 	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(X2_BAD)/crossing -i $(abspath eco/eco3/rtl.patch)
 	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(X2_BAD)/crossing -i $(abspath eco/eco2/rtl.patch)
 	touch $@

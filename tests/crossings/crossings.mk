@@ -5,7 +5,8 @@
 # Included by the top Makefile, which sets BUILD, ONE, ONE_SRC, X2 and X2_SRC.
 #
 #   crossings            the listed runs at one lane and at two, in Verilator
-#   crossings-bad        the same runs on the one-lane copy without ECO 3: the
+#   crossings-bad        the same runs on the one-lane copy without ECO 3 (and
+#                        ECO 4, which is applied after it): the
 #                        runs listed with messages must fail with them, and
 #                        every other run must pass
 #   crossings-fourstate  and crossings-fourstate-bad, in a four-state
@@ -56,11 +57,12 @@ $(CROSSINGS_BUILD)/one/verilator/minv_crossings_tb: $(ONE)/src.done $(CROSSINGS_
 $(CROSSINGS_BUILD)/two/verilator/minv_crossings_tb: $(X2)/src.done $(CROSSINGS_BENCH) tests/crossings/crossings.mk
 	$(call crossings_build,$(abspath $(X2_SRC))/rtl,$(CROSSINGS_BUILD)/two)
 
-# The one-lane copy with ECO 3's RTL patch taken back out
-$(CROSSINGS_BUILD)/bad/rtl.done: $(ONE)/src.done eco/eco3/rtl.patch
+# The one-lane copy with the RTL patches of ECO 4 and ECO 3 taken back out
+$(CROSSINGS_BUILD)/bad/rtl.done: $(ONE)/src.done eco/eco3/rtl.patch eco/eco4/rtl.patch
 	rm -rf $(CROSSINGS_BUILD)/bad/rtl
 	mkdir -p $(CROSSINGS_BUILD)/bad/rtl
 	cp $(addprefix $(ONE_SRC)/rtl/,$(CROSSINGS_UNITS)) $(CROSSINGS_BUILD)/bad/rtl/
+	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(CROSSINGS_BUILD)/bad -i $(abspath eco/eco4/rtl.patch)
 	patch --batch --reverse --fuzz=0 --no-backup-if-mismatch -p1 -d $(CROSSINGS_BUILD)/bad -i $(abspath eco/eco3/rtl.patch)
 	touch $@
 
