@@ -99,7 +99,10 @@ eco-top: $(TOP)/eco.done
 # The layout margin on the clk inputs' budgets, from the level's config.mk
 TOP_INPUT_MARGIN = $(or $(shell sed -n 's/^export MINV_INPUT_MARGIN *= *//p' $(TOP_CONFIG)),0)
 
-TOP_ECO_SETTINGS = MINV_INPUT_MARGIN=$(TOP_INPUT_MARGIN) ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+# The tree builder's slew limit at the register clock pins, to which the ECO
+# stage holds the routed tree (flow/minv/config.mk)
+TOP_CLOCK_SLEW   = $(shell sed -n 's/^export TOP_MAX_SINK_SLEW *= *//p' flow/minv/config.mk)
+TOP_ECO_SETTINGS = MINV_INPUT_MARGIN=$(TOP_INPUT_MARGIN) ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW) ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
 	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 \
 	ECO_SLOW_LIBS='$(TOP_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)'
 
