@@ -1,20 +1,20 @@
 name,figure,value
 minv,bench_interval_cycles,128
 minv,bench_lanes,1
-minv,cell_area_um2,9279.19
+minv,cell_area_um2,9380.31
 minv,core_area_um2,87129
 minv,die_area_um2,88810.6
 minv,excepted_endpoints,848
 minv,exceptions,10
-minv,hold_slack_ns,0.002539
+minv,hold_slack_ns,0.005832
 minv,interval_lanes,128
 minv,max_delays_ns,1.017
 minv,period_ns,1.017
-minv,power_mw,163.566
-minv,setup_slack_ns,0.05205
-minv,synth_cells,36774
+minv,power_mw,163.082
+minv,setup_slack_ns,0.082748
+minv,synth_cells,37002
 minv,timed_endpoints,55462
-minv,wire_length_um,664795
+minv,wire_length_um,643014
 minv_eco1,bench_interval_cycles,128
 minv_eco1,bench_lanes,1
 minv_eco1,cell_area_um2,9411.96
