@@ -12,6 +12,11 @@
 # nearer than its own; both nets are routed again before the data paths are
 # repaired on the new arrivals. A layout with no pin over the limit is left
 # as it is.
+#
+# ECO_CLOCK_RESIZE lists clock tree cells to be given another size, as
+# triples of instance, present cell and new cell, which a level's settings
+# name for its own layout; a cell that is missing or of another size stops
+# the stage. Their nets are routed again with those of the moves.
 proc eco_clock_slew_worst {} {
     set worst 0
     foreach pin [get_pins -hierarchical */CLK] {
@@ -71,6 +76,18 @@ foreach pin [eco_over] {
     dict set touched [$new_net getName] $new_net
     puts "eco: clock pin [$inst getName]/CLK moved from [$old_net getName] to [$new_net getName]"
 }
+foreach {name present wanted} [expr {[info exists ::env(ECO_CLOCK_RESIZE)] ? $::env(ECO_CLOCK_RESIZE) : ""}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no clock cell $name to resize" }
+    set master [[$inst getMaster] getName]
+    if {$master ne $present} { error "eco: $name is $master, not $present" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+    replace_cell [get_cells $name] $wanted
+    puts "eco: clock cell $name resized from $present to $wanted"
+}
 if {[dict size $touched]} {
     global_route -start_incremental
     dict for {name net} $touched {
@@ -80,7 +97,7 @@ if {[dict size $touched]} {
     global_route -end_incremental
     detailed_route
     extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    puts [format "eco: largest clock pin slew %.1f ps after the moves" [eco_clock_slew_worst]]
+    puts [format "eco: largest clock pin slew %.1f ps after the changes" [eco_clock_slew_worst]]
 }
 
 # laypnr's repair_routed_timing repairs setup, hold and limits on extracted
