@@ -102,7 +102,18 @@ TOP_INPUT_MARGIN = $(or $(shell sed -n 's/^export MINV_INPUT_MARGIN *= *//p' $(T
 # The tree builder's slew limit at the register clock pins, to which the ECO
 # stage holds the routed tree (flow/minv/config.mk)
 TOP_CLOCK_SLEW   = $(shell sed -n 's/^export TOP_MAX_SINK_SLEW *= *//p' flow/minv/config.mk)
-TOP_ECO_SETTINGS = MINV_INPUT_MARGIN=$(TOP_INPUT_MARGIN) ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW) ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+# Clock cells that the ECO stage gives another size, as instance, present
+# cell and new cell, for each level's own layout. On the routed two-lane top
+# of runs 46 and 47 two minimum-size inverters on the branch to tile 4, left
+# by the tree builder to balance it, put the clk arrival at its pin 35 ps
+# after tile 3's at SS (at most 30 ps between neighbours). With the first of
+# them one size larger, the steps from tile 3 to tile 5 on that layout are 11
+# and 13 ps at SS and 1 and 13 ps at FF.
+TOP_CLOCK_RESIZE_minv_x2 = clkbuf_3_1_0_clk INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+TOP_CLOCK_RESIZE         = $(TOP_CLOCK_RESIZE_$(TOP_LEVEL))
+
+TOP_ECO_SETTINGS = MINV_INPUT_MARGIN=$(TOP_INPUT_MARGIN) ECO_CLOCK_SLEW=$(TOP_CLOCK_SLEW) \
+	ECO_CLOCK_RESIZE='$(TOP_CLOCK_RESIZE)' ECO_ODB=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
 	ECO_SDC=$(TOP_SDC) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=5 \
 	ECO_SLOW_LIBS='$(TOP_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)'
 
