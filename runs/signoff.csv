@@ -47,20 +47,20 @@ minv_tile,timed_endpoints,20076
 minv_tile,wire_length_um,174855
 minv_x2,bench_interval_cycles,64
 minv_x2,bench_lanes,2
-minv_x2,cell_area_um2,9705.1
+minv_x2,cell_area_um2,9368.85
 minv_x2,core_area_um2,119922
 minv_x2,die_area_um2,121905
 minv_x2,excepted_endpoints,848
 minv_x2,exceptions,10
-minv_x2,hold_slack_ns,0.011037
+minv_x2,hold_slack_ns,0.005363
 minv_x2,interval_lanes,128
 minv_x2,max_delays_ns,1.017
 minv_x2,period_ns,1.017
-minv_x2,power_mw,210.053
-minv_x2,setup_slack_ns,0.051699
-minv_x2,synth_cells,36681
+minv_x2,power_mw,210.04
+minv_x2,setup_slack_ns,0.060398
+minv_x2,synth_cells,36720
 minv_x2,timed_endpoints,55462
-minv_x2,wire_length_um,551290
+minv_x2,wire_length_um,699707
 minv_x2_tile,bench_interval_cycles,64
 minv_x2_tile,bench_lanes,2
 minv_x2_tile,cell_area_um2,6345.17
