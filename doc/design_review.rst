@@ -10,8 +10,9 @@ and the test or run that covers it. A row is updated when the test or run
 that covers it lands, and a finding stays open until then. R1 to R11 come
 from the review of the plan, S1 to S4 from the second review, and D1 to D5
 from the review of the plan's section on the two-lane derivative
-(release 2.0), and E1 and E2 from the review of the core's reset request
-of ECO 2 (releases 1.2 and 2.2).
+(release 2.0), E1 and E2 from the review of the core's reset request
+of ECO 2 (releases 1.2 and 2.2), and E3 from a four-state simulation of the
+synthesized top of releases 1.3 and 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,25 @@ of ECO 2 (releases 1.2 and 2.2).
        fault that ECO 2 mends.
      - the review's timing argument only; no run places the edges at the
        margin on purpose
+   * - E3
+     - Both resets are applied together at power-up at their minimum
+       lengths, from unknown values. The register reset reaches the core
+       only after the core reset has ended, so the core's reset request and
+       its pending flag, which have no reset of their own and wait for the
+       echo, take no value, and ``gram_tready`` stays unknown through every
+       later reset of either domain. Hardware, whose registers always hold
+       a value, completes the handshake; a gate-level simulation of the
+       block does not. The RTL hides it, since an unknown condition takes
+       its else branch.
+     - high
+     - A register reset, while the core sees it, sets the pending flag and
+       raises the request without waiting for the echo, so it gives the
+       flag, the request and the echo values in either order of the
+       resets, provided ``rst_n`` falls before ``reg_rst_n`` rises (ECO 4,
+       releases 1.4 and 2.4; Lethem-MINV Specification, sections 7.1 and
+       7.4)
+     - the four-state run at the minimum reset lengths in four power-up
+       orders on the RTL, the synthesized netlists (``make
+       fourstate-synth``) and the routed netlists (sign-off's own checks);
+       it fails on the top synthesized without ECO 4 (``make
+       fourstate-synth-bad``), at one lane and at two

@@ -46,6 +46,16 @@ moved are in the release notes (Lethem-MINV Release Notes, section 6). The hand-
 handoff`` and ``make handoff-x2`` after runs 39 and 40 (26 of 26 views each,
 view check passed).
 
+Releases 1.4 and 2.4 (runs 48 and 50, commit d437beb) add ECO 4, with which
+a register reset also raises the core's reset request, so that the reset
+logic takes known values from unknown ones, and at power-up ``rst_n`` must
+fall before ``reg_rst_n`` rises (section 5.2; Lethem-MINV Interface,
+section 8). Both tops were laid out again with the same outlines, grids and
+pins; the tiles are unchanged. The figures that moved are in the release
+notes (Lethem-MINV Release Notes, section 7). The hand-off views of
+releases 1.4 and 2.4 were written by ``make handoff`` and ``make
+handoff-x2`` after runs 48 and 50 (26 of 26 views each, view check passed).
+
 2. Views
 ========
 
@@ -302,9 +312,13 @@ must stay low for the minimum time of Lethem-MINV Specification, section
 7.4. Both clocks must run while either reset is low and for 13 ``reg_clk``
 cycles after it rises, since each domain's reset reaches the other through a
 handshake of synchronizers (Lethem-MINV Specification, section 7.1), which
-ends within that time. At power-up both resets are applied: the register
-reset gives the registers and the core's reset request their first
-values. ``reg_clk`` must also run while the core is out of
+ends within that time. At power-up both resets are applied, each at least
+for its minimum time, in either order and with or without overlap, provided
+``rst_n`` falls before ``reg_rst_n`` rises. The register reset gives the
+registers, the core's reset request, its pending flag and its echo their
+first values (Lethem-MINV Specification, section 7.1); the core reset alone
+cannot, so a gate-level simulation that starts from unknown values must
+apply both. ``reg_clk`` must also run while the core is out of
 reset, since the core's 8-bit counts of pivot and drop events saturate at
 255 while they wait for the register block (Lethem-MINV Specification,
 section 8). Each reset may be applied alone. A core reset drops every tone

@@ -309,9 +309,9 @@ Register access                                 completed as usual
 
 After the reset ``gram_tready`` stays low until the image has arrived, which
 takes at most 10 ``reg_clk`` cycles after ``rst_n`` rises, or 13 when
-``rst_n`` fell while the handshake of the core reset before it was still
-ending, which can happen only within 7 ``reg_clk`` cycles of that reset's
-end (Lethem-MINV Specification, section 7.1). A core reset alone
+``rst_n`` fell while the handshake of the reset before it was still ending,
+which can happen only within 7 ``reg_clk`` cycles of a core reset's end or
+8 of a register reset's (Lethem-MINV Specification, section 7.1). A core reset alone
 leaves ENABLE as it was last written, and ``gram_tready`` then rises only if
 ENABLE is set. The feeder discards beats until one with
 ``gram_tuser[5]`` = 1, so the rest of a cut packet is never taken as a tone
@@ -336,7 +336,9 @@ Register access in progress                     not acknowledged, and every regi
                                                 ``reg_req`` is held through the reset is
                                                 made once the reset ends
 Image transfer to the core                      abandoned, and the image of reset values is
-                                                sent once the reset ends
+                                                sent once the crossing leaves reset, which is
+                                                at most 8 ``reg_clk`` cycles after
+                                                ``reg_rst_n`` rises
 Events on their way to the counters             lost, like the counts they would join
 Input and output streams                        continue. A packet in reception is received
                                                 to its end and processed (section 7.3), and
@@ -373,10 +375,16 @@ Release  Changes
 1.3, 2.3 a core reset that begins while the previous one's handshake is
          still ending waits for it, so ``gram_tready`` opens at most 13
          ``reg_clk`` cycles after ``rst_n`` rises in that case; 10 otherwise
+1.4, 2.4 a register reset also raises the core's reset request, which gives
+         the reset logic known values from an unknown start; the register
+         side of the crossings leaves reset at most 8 ``reg_clk`` cycles
+         after ``reg_rst_n`` rises. At power-up ``rst_n`` must fall before
+         ``reg_rst_n`` rises (Lethem-MINV Specification, sections 7.1
+         and 7.4)
 ======== ==================================================================
 
 Nothing else in the register map or at the streams changed in releases 1.1,
-1.2, 2.2, 1.3 and 2.3. Release 1.1's change was made because a register reset in
+1.2, 2.2, 1.3, 2.3, 1.4 and 2.4. Release 1.1's change was made because a register reset in
 traffic returned the terms to 0 but left ENABLE at 1. The feeder kept taking
 packets and processed them without regularization, and nothing flagged or
 counted them. The same held from power-up until the terms were written.

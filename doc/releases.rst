@@ -443,7 +443,72 @@ core resets                     with a write lost in
                                 rare cases
 =============================== ==================== ==========================
 
-7. Summary
+7. Releases 1.4 and 2.4
+=======================
+
+Releases 1.4 (one lane) and 2.4 (two lanes) are commit d437beb. They mend a
+fault of releases 1.3 and 2.3 (Lethem-MINV Design Review, row E3): with both
+resets applied together at their minimum lengths from unknown values, the
+core's reset request and its pending flag took no value in a four-state
+simulation of the synthesized top, and ``gram_tready`` stayed unknown
+through every later reset of either domain. ECO 4 (``eco/eco4/rtl.patch``)
+sets the pending flag while the core sees a register reset as well, so the
+register reset gives the flag, the request and its echo their values in
+either order of the resets, provided ``rst_n`` falls before ``reg_rst_n``
+rises. After a register reset the crossings leave reset through the
+request's handshake, the register side at most 8 ``reg_clk`` cycles after
+``reg_rst_n`` rises (Lethem-MINV Interface, section 8). The four-state run
+applies the minimum lengths in four power-up orders and then each reset
+alone, on the RTL and on the synthesized and routed netlists, and fails on
+the top synthesized without ECO 4 (record "ECO 4: the register reset gives
+the reset request its value").
+
+Both tops were laid out again; the tiles are unchanged. The top's ECO stage
+now moves a register whose clock pin is over the tree builder's slew limit
+at the slow corner to the nearest leaf of the same parent, and gives the
+clock cells that a level lists another size. On the two-lane top it moved
+two registers of the image crossing to the neighbouring leaf (sign-off had
+read 79.2 ps at TT on their clock pins, limit 60) and gave the first
+inverter on tile 4's clock branch one size more (the project's clock check
+had read a step of 35.7 ps between tiles 3 and 4, limit 30). On the
+one-lane top it changed nothing.
+
+The layouts were recorded in run 45 (one lane, commit 69f08c4) and run 49
+(two lanes, commit f225204, from the ECO stage in run 46's build folder),
+and the release runs built both configurations again from empty build
+folders in clean clones with the release bars:
+
+::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+    make signoff-x2 THREADS=8 SIGNOFF_ARGS=--release
+
+Run 48 (``make signoff`` at da8388f, whose build inputs and record rows
+equal d437beb's) gave SIGNOFF PASS for ``minv_tile`` with 28 checks passed
+and for ``minv`` with 30, and ``signoff-checks: 9 passed, 0 failed``; its
+final DEFs are byte for byte those of run 45. Run 50 (``make signoff-x2`` at d437beb) gave SIGNOFF PASS for ``minv_x2_tile`` with 28 checks passed and for ``minv_x2`` with 30, and ``signoff-checks: 9 passed, 0 failed``; its final DEFs are byte for byte those of runs 46 (tile) and 49 (top). ``make handoff`` and
+``make handoff-x2`` then wrote 26 of 26 views each in the same clones, and
+their checks passed.
+
+The figures that moved are listed below.
+
+=============================== ==================== ==========================
+Figure                          Releases 1.3 and 2.3 Releases 1.4 and 2.4
+=============================== ==================== ==========================
+Setup at SS, one-lane top       +52.1 ps             +82.7 ps
+Hold at FF, one-lane top        +2.5 ps              +5.8 ps
+Setup at SS, two-lane top       +51.7 ps             +60.4 ps
+Hold at FF, two-lane top        +11.0 ps             +5.4 ps
+Top power at TT, one / two      163.6 / 210.1 mW     163.1 / 210.0 mW
+lanes
+Cells, all levels, one / two    234,192 / 320,403    234,420 / 320,442
+lanes
+Four-state simulation of the    ``gram_tready``      no control output
+synthesized top, both resets at unknown              unknown
+their minimum lengths
+=============================== ==================== ==========================
+
+8. Summary
 ==========
 
 The releases are listed below with their release runs and the number of
@@ -467,7 +532,13 @@ Release Commit  Change                       Run   SIGNOFF PASS, checks passed
 1.2     0a9f6aa the same, at one lane        33    ``minv_tile`` 28,
                                                    ``minv`` 30
 2.3     c383a46 ECO 3, reset request after   40    ``minv_x2_tile`` 28,
-                its echo; tops laid out again      ``minv_x2`` 30
+                its echo; tops laid out            ``minv_x2`` 30
+                again
 1.3     c383a46 the same, at one lane        39    ``minv_tile`` 28,
+                                                   ``minv`` 30
+2.4     d437beb ECO 4, register reset raises 50    ``minv_x2_tile`` 28,
+                the core's request; tops           ``minv_x2`` 30
+                laid out again
+1.4     d437beb the same, at one lane        48    ``minv_tile`` 28,
                                                    ``minv`` 30
 ======= ======= ============================ ===== ============================

@@ -680,16 +680,25 @@ other domain, and the crossing logic on each side enters reset while either
 domain is in reset. The core also turns its synchronized reset into a reset
 request, which is synchronized by two stages into the register domain, and
 that domain's view of it is synchronized back as the echo. The request and
-its echo form a four-phase handshake. A core reset sets a pending flag. The
-request is raised while the reset is low or pending and the echo is low,
-and it is cleared once the reset has ended and the echo is high, which also
-clears the pending flag. A reset that begins while the echo of an earlier
-request is still high therefore stays pending until that echo has fallen,
-and then raises a request of its own, so an echo never clears a request
-that the register domain has not seen. While the register domain is in
-reset, its own reset holds its side of the crossings, and the request is
-raised without waiting for the echo. That also gives the request and the
-echo known values at power-up, when both resets are applied.
+its echo form a four-phase handshake. A core reset sets a pending flag, and
+so does a register reset while the core sees it. The request is raised
+while the core reset is low or the flag is set and the echo is low, and it
+is cleared once the core reset has ended, the core sees no register reset
+and the echo is high, which also clears the pending flag. A reset that
+begins while the echo of an earlier request is still high therefore stays
+pending until that echo has fallen, and then raises a request of its own,
+so an echo never clears a request that the register domain has not seen.
+While the register domain is in reset, its own reset holds its side of the
+crossings, and the request is raised without waiting for the echo.
+
+The register reset gives the pending flag, the request and the echo their
+first values. While the core sees it, the flag is set and the request
+raised whatever their values before, and the echo follows the request
+within the reset's minimum length (section 7.4). This holds in either order
+of the two resets at power-up, provided ``rst_n`` falls before ``reg_rst_n``
+rises, so that the core's synchronized reset has a value when the flag is
+first cleared. Neither the flag nor the request has a reset of its own, and
+a core reset alone cannot give them values, since it waits for the echo.
 
 The register side of the crossings stays in reset while it sees the
 request, and the core side while the reset is pending or the request or the
@@ -698,15 +707,19 @@ register side, and the core side leaves reset only after the register side
 has cleared its image request and seen the request withdrawn. The core
 therefore never takes an image transfer that was started before the
 register domain saw the reset, also when a second reset follows the first
-within its handshake. A register reset needs no request, because its
-minimum length (section 7.4) holds each side of the crossings in reset until
-it has seen the other side's requests low.
+within its handshake. After a register reset both sides leave reset through
+the same handshake: the request is cleared at most 3 ``reg_clk`` + 4
+``clk`` cycles after ``reg_rst_n`` rises, the register side leaves reset at
+most 4 ``reg_clk`` cycles after that (7 ``reg_clk`` + 4 ``clk`` cycles,
+32.6 ns, 8.0 ``reg_clk`` cycles, after the rise) and the core side once the
+echo has fallen, at most 6 ``reg_clk`` + 8 ``clk`` cycles after the rise.
 
 The image reaches the core, and ``gram_tready`` rises if ENABLE is set, at
 most 10 ``reg_clk`` cycles after ``rst_n`` rises, or 13 when ``rst_n`` fell
-while the echo of the previous core reset's request was still high. That
-echo falls at most 6 ``reg_clk`` + 5 ``clk`` cycles after the previous
-reset's ``rst_n`` rose, so the case needs ``rst_n`` to fall again within 7
+while the echo of the previous request was still high. That echo falls at
+most 6 ``reg_clk`` + 5 ``clk`` cycles after the previous core reset's
+``rst_n`` rose, or 6 ``reg_clk`` + 7 ``clk`` cycles after a register reset's
+``reg_rst_n`` rose, so the case needs ``rst_n`` to fall again within 7 or 8
 ``reg_clk`` cycles of that rise. Each
 synchronizer takes up to three periods of its clock from a change at its
 input (two stages and a metastable first stage). After a single reset the
@@ -753,7 +766,9 @@ packet in reception is received to its end and processed as a tone, and
 tones in flight are not affected. The image of reset values then reaches the
 core with ENABLE = 0, so ``gram_tready`` stays low between packets until a
 write sets ENABLE. This holds after a register reset alone and after one
-with a core reset. ENABLE resets to 0 so that no tone is processed before
+with a core reset. The crossings leave reset once the core's reset request,
+which the register reset raises, has made its round trip and been withdrawn
+(section 7.1). ENABLE resets to 0 so that no tone is processed before
 the terms have been written. The outcome for each kind of transfer is given
 in Lethem-MINV Interface, section 7.6.
 
@@ -786,6 +801,21 @@ synchronizer of it, the crossing reset, the image's valid bit and
 metastable first stage in either synchronizer adds a period of its clock
 (18.3 ns), so the pin must be low for 5 cycles (20.3 ns).
 
+The same length lets the echo of the core's reset request follow the
+request before the core sees the register reset end, so that the reset
+gives the request and its echo values (section 7.1). With no metastable
+stage, the flag is set and the request raised in the first two ``clk``
+cycles in which the core sees the reset, and the request's round trip takes
+2 ``reg_clk`` + 2 ``clk`` cycles more (12.2 ns in all), while the core sees
+a pin that is low for 5 ``reg_clk`` cycles for at least 5 ``reg_clk``
+cycles less one ``clk`` cycle (19.3 ns). With a metastable stage the echo
+may come after the reset has ended; the flag then stays set until it
+comes.
+
+At power-up both resets are applied at least for these lengths, in either
+order and with or without overlap, provided ``rst_n`` falls before
+``reg_rst_n`` rises (section 7.1).
+
 Pipelines need no more, because every valid bit is reset synchronously and
 holds its reset value for as long as its reset is asserted. The minimum
 lengths are listed below.
@@ -797,7 +827,12 @@ rst_n      6 ``clk`` cycles         6.1
 reg_rst_n  5 ``reg_clk`` cycles     20.3
 ========== ======================== ============
 
-The testbench applies exactly these lengths.
+The testbench applies exactly these lengths. The four-state run applies
+them from an unknown start in four orders at power-up (both pins falling
+together, ``rst_n`` first, ``reg_rst_n`` first with ``rst_n`` falling
+0.3 ns before ``reg_rst_n`` rises, and ``rst_n`` ending 3 ns before
+``reg_rst_n`` falls), then each reset alone, on the RTL and on the
+synthesized and routed netlists.
 
 8. Crossings
 ============

@@ -105,6 +105,20 @@ No. Record            Level  RTL     Stage reached    WNS      TNS        Hold  
 42  eco3              x2     eco3    sign-off         +35.3    0          +10.1  --        0     10,788
                       tile
 42  eco3              x2 top eco3    sign-off         +51.7    0          +11.0  --        0     121,905
+45  eco4 (record)     tile   eco4    sign-off         +34.4    0          +9.8   --        0     7,356
+45  eco4 (record)     top    eco4    sign-off         +82.7    0          +5.8   --        0     88,811
+46  eco4              x2     eco4    sign-off         +35.3    0          +10.1  --        0     10,788
+                      tile
+46  eco4              x2 top eco4    sign-off         +60.4    0          +5.4   --        0     121,905
+47  eco4              x2 top eco4    sign-off         --       --         --     --        --    121,905
+    (development)
+48  eco4              tile   eco4    sign-off         +34.4    0          +9.8   --        0     7,356
+    (release 1.4)
+48  eco4              top    eco4    sign-off         +82.7    0          +5.8   --        0     88,811
+49  eco4 (record)     x2 top eco4    sign-off         +60.4    0          +5.4   --        0     121,905
+50  eco4              x2     eco4    sign-off         +35.3    0          +10.1  --        0     10,788
+    (release 2.4)     tile
+50  eco4              x2 top eco4    sign-off         +60.4    0          +5.4   --        0     121,905
 === ================= ====== ======= ================ ======== ========== ====== ========= ===== ========
 
 Run 0 gives the worst slack that synthesis estimates at one lane. Runs 1 and
@@ -178,7 +192,12 @@ which mends the stamp rule that failed an integration run, with the release
 bars and the same final DEFs. Runs 43 and 44 built them again from empty build folders at
 commit 28c7729 on a new machine with the release bars and gave the same
 verdicts and record figures. Runs 34 and 38 wrote the rows of ``minv`` and ``minv_x2`` again; the tiles' rows did not
-change.
+change. Runs 45 to 50 (record "ECO 4: the register reset gives the reset request
+its value") lay both tops out again with ECO 4: run 46 failed the two-lane
+top on clock slew, run 47 rebuilt it from the ECO stage with its clock pin
+moves and passed that group before it was stopped, and run 49 added the
+clock resize and wrote the two-lane top's rows; run 45 wrote the one-lane
+top's. Runs 48 and 50 are the release runs of releases 1.4 and 2.4.
 
 The sign-off command keeps its record of each level's main figures in
 ``runs/signoff.csv``, one row for each level and figure with no run column,

@@ -12,58 +12,70 @@ off, and they differ only in `LANES`, the multiply-accumulate lanes of a tile.
 
 | Configuration | Tile / top | Interval | Instances for four carriers | Release |
 |---|---|---|---|---|
-| One lane | `minv_tile` / `minv` | 128 cycles (7.68 M matrices/s) | 4 | 1.3 (ECO 1 to ECO 3) |
-| Two lanes | `minv_x2_tile` / `minv_x2` | 64 cycles (15.36 M matrices/s) | 2 | 2.3 (ECO 1 to ECO 3) |
+| One lane | `minv_tile` / `minv` | 128 cycles (7.68 M matrices/s) | 4 | 1.4 (ECO 1 to ECO 4) |
+| Two lanes | `minv_x2_tile` / `minv_x2` | 64 cycles (15.36 M matrices/s) | 2 | 2.4 (ECO 1 to ECO 4) |
 
 <img src="runs/top_routed_units.png" width="640" alt="Routed one-lane top, cells coloured by unit">
 
-The routed one-lane top of release 1.3, its eight tiles below the SRAM row
-(drawn by `make picture-top` from the layout of run 34, which the release
-run 39 rebuilt byte for byte).
+The routed one-lane top of release 1.4, its eight tiles below the SRAM row
+(drawn by `make picture-top` from the layout of release run 48, byte for
+byte that of run 45).
 
 ## Targets
 
 The table sets the specification's targets against the release runs of
-releases 1.3 and 2.3 at commit c383a46, run 39 for one lane and run 40 for
-two, read from their sign-off reports and own-check logs (record "ECO 3:
-reset request after its echo"). The tiles' figures are unchanged from
-release 2.1. The diagonal path comes from the unit tests. Figures marked
-(est.) rest on the SRAM's typical-only view.
+releases 1.4 and 2.4, run 48 for one lane (commit da8388f) and run 50 for
+two (commit d437beb), read from their sign-off reports and own-check logs
+(record "ECO 4: the register reset gives the reset request its value"). The
+tiles' figures are unchanged from release 2.1. The diagonal path comes from
+the unit tests. Figures marked (est.) rest on the SRAM's typical-only view.
 
-| Target | Bar (one / two lanes) | One lane, run 39 | Two lanes, run 40 |
+| Target | Bar (one / two lanes) | One lane, run 48 | Two lanes, run 50 |
 |---|---|---|---|
 | Interval x lanes | at most 128; interval at most 128 / 64 | 128 x 1 | 64 x 2 |
 | Diagonal path | at most 14 cycles | 13 to 14 (unit chain test) | 13 (`make x2-unit`) |
-| Setup at SS, `func`: top / tile / flat | 0 ps | +52.1 / +34.4 / +34.3 ps | +51.7 / +35.3 / +39.9 ps |
-| Hold at FF, `func` and `shift`: top / tile / flat | 0 ps | +2.5 / +9.8 / +2.5 ps | +11.0 / +10.1 / +11.0 ps |
-| Shift mode (100 MHz), setup at SS: top / tile | 0 ps | +165.1 ps / +5.71 ns | +142.0 ps / +5.71 ns |
-| Output ports, setup at SS / hold at FF | 0 ps | +179.5 / +17.9 ps | +167.6 / +27.7 ps |
-| Clock slew at TT / largest port-register skew | 60 ps / 50.9 ps | 33.9 / 19.7 ps | 39.4 / 19.7 ps |
-| Step of the tiles' clock arrivals, SS / FF | at most 30 ps | 15.8 / 7.3 ps | 18.2 / 15.3 ps |
+| Setup at SS, `func`: top / tile / flat | 0 ps | +82.7 / +34.4 / +34.3 ps | +60.4 / +35.3 / +39.9 ps |
+| Hold at FF, `func` and `shift`: top / tile / flat | 0 ps | +5.8 / +9.8 / +5.9 ps | +5.4 / +10.1 / +5.4 ps |
+| Shift mode (100 MHz), setup at SS: top / tile | 0 ps | +180.9 ps / +5.71 ns | +63.2 ps / +5.71 ns |
+| Output ports, setup at SS / hold at FF | 0 ps | +146.2 / +21.0 ps | +113.4 / +18.3 ps |
+| Clock slew at TT / largest port-register skew | 60 ps / 50.9 ps | 41.7 / 16.9 ps | 52.6 / 11.7 ps |
+| Step of the tiles' clock arrivals, SS / FF | at most 30 ps | 13.9 / 14.3 ps | 12.4 / 15.2 ps |
 | Cells, tile logic (placed) | at most 54,000 | 24,678 (28,144) | 35,466 (41,690) |
-| Cells, top's own logic (placed) | at most 74,000 | 36,768 (63,919) | 36,675 (67,955) |
-| Cells, all levels | about 230,000 | 234,192 | 320,403 |
+| Cells, top's own logic (placed) | at most 74,000 | 36,996 (64,972) | 36,714 (64,314) |
+| Cells, all levels | about 230,000 | 234,420 | 320,442 |
 | Die area, tile / top | 7,360 / 88,900 um2; 10,900 / 123,000 um2 | 7,356.1 / 88,810.6 um2 | 10,788.3 / 121,905.5 um2 |
-| SLVT share, tile / top | at most 28% | 11.5% / 6.9% | 16.7% / 5.0% |
-| Static drop, tile + top, VDD / VSS | at most 1.0 + 2.0 = 3.0% | 1.76% / 2.03% (est.) | 2.09% / 2.07% (est.) |
-| Power at TT, workload, tile / top | none | 13.05 / 163.6 mW (est.) | 18.68 / 210.1 mW (est.) |
+| SLVT share, tile / top | at most 28% | 11.5% / 8.0% | 16.7% / 9.1% |
+| Static drop, tile + top, VDD / VSS | at most 1.0 + 2.0 = 3.0% | 1.76% / 2.04% (est.) | 2.06% / 2.06% (est.) |
+| Power at TT, workload, tile / top | none | 13.05 / 163.1 mW (est.) | 18.68 / 210.0 mW (est.) |
 | Scan chains shifting, routed top | 36 | 36 of 36 | 36 of 36 |
+| Four-state run at the minimum reset lengths, routed netlists | no control output unknown | 4 of 4 power-up orders | 4 of 4 power-up orders |
 | Coverage, lines / branches, top | 90% | 99.5% / 99.0% | 99.5% / 99.0% |
-| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 27/30, 18/20 (26/30 in runs 42 and 44) |
+| Mutants, all / control: top; tile | 85% / 70% | 26/30, 18/20; 27/30, 18/20 | 26/30, 18/20; 27/30, 18/20 (26/30 in run 46) |
 | Sign-off verdict, release bars, tile / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
 
 ## Status
 
-Releases 1.3 and 2.3 mend the loss of an image write after two close core
-resets (ECO 3, design review row E1) and lay both tops out again; the
-two-lane top's setup margin rose from +4.2 to +51.7 ps. Release runs 39 (one lane) and 40 (two lanes) built both configurations from empty build folders in clean clones at commit c383a46 and gave SIGNOFF PASS at all four levels with the release bars (tiles 28 checks passed, tops 30), with all nine own checks passing in each and final layouts byte for byte those recorded in runs 34 and 38. `make handoff` and `make handoff-x2` then wrote 26 of 26 views each, and their checks passed.
-Commit c8ee771 mends the stamp rule of the Makefile, which failed one step of
-an integration run when two lanes hashed one stamp at once; runs 41 and 42
-built both configurations again at that commit from empty build folders with
-the release bars and gave the same verdicts, own checks and final layouts
-(record "ECO 3: reset request after its echo"). Runs 43 and 44 did the same
-at commit 28c7729 on a new machine, with the same verdicts, own checks and
-figures.
+Releases 1.4 and 2.4 (commit d437beb) mend a fault that a four-state
+simulation of the synthesized top of releases 1.3 and 2.3 showed: with both
+resets applied together at their minimum lengths from unknown values,
+`gram_tready` stayed unknown through every later reset (design review row
+E3). ECO 4 lets a register reset set the pending flag of the core's reset
+request, so that the register reset gives the request and its echo their
+values; at power-up `rst_n` must fall before `reg_rst_n` rises (Lethem-MINV
+Specification, sections 7.1 and 7.4). The four-state run now applies the
+minimum lengths in four power-up orders, then each reset alone, on the RTL
+and on the synthesized and routed netlists of both configurations, and it
+fails on the top synthesized without ECO 4. Both tops were laid out again.
+The top's ECO stage now moves a register whose clock pin is over the tree
+builder's slew limit to the nearest leaf, and gives the clock cells that a
+level lists another size; on the two-lane top it moved two registers and
+resized one inverter on tile 4's clock branch, and on the one-lane top it
+changed nothing. Release runs 48 (one lane, commit da8388f, whose build
+inputs and record rows equal d437beb's) and 50 (two lanes, commit d437beb)
+built both configurations from empty build folders in clean clones with the
+release bars: SIGNOFF PASS at all four levels (tiles 28 checks passed, tops 30), with all nine own checks passing in each, and the final layouts byte for byte those of runs 45 and 49. `make handoff` and `make handoff-x2` then wrote 26
+of 26 views each, and their checks passed (record "ECO 4: the register reset
+gives the reset request its value").
 `signoff/pending` is empty. These items stay open.
 
 * The fault of row E1 needs a synchronizer that takes a change one edge
@@ -72,11 +84,24 @@ figures.
   the register block, the crossings and the feeder, not the whole top, and
   the bounds of 10 and 13 `reg_clk` cycles to `gram_tready` after a core
   reset are derived with a metastable first stage in every synchronizer
-  (Lethem-MINV Specification, section 7.1) and were measured at most 7.89
-  and 10.60 cycles over 48,000 random episodes.
+  (Lethem-MINV Specification, section 7.1) and were measured at most 7.91
+  and 10.54 cycles over 48,000 random episodes with ECO 4 (7.89 and 10.60
+  with ECO 3).
 * The core's crossing leaves a core reset one `clk` edge after the last
-  possible fall of the cut request (row E2). The one-lane top's hold margin
-  is +2.5 ps.
+  possible fall of the cut request (row E2). The tops' hold margins are
+  +5.8 ps (one lane) and +5.4 ps (two lanes).
+* The four-state runs are zero-delay. They show that the reset logic takes
+  values from both resets at their minimum lengths in the four orders run;
+  with a metastable synchronizer stage the echo of the reset request can
+  come after a register reset of the minimum length has ended, and the
+  crossings then leave reset later (Lethem-MINV Specification, section 7.4),
+  which only the crossing bench exercises. A simulation in which `rst_n`
+  stays unknown until after the register reset has ended, against the
+  power-up rule, leaves the request unknown until the next register reset.
+* The ECO stage's clock resize on the two-lane top names one instance of
+  its routed tree (`clkbuf_3_1_0_clk`, found by reading runs 46 and 47). A
+  change before the ECO stage that renames or resizes it stops the stage,
+  and the list must then be derived again from the new layout.
 * The two-lane top's layout flow lengthens the `clk` inputs' budgets by
   40 ps, because its timer counts them from a mean clock arrival 32 ps
   earlier than sign-off's; sign-off reads the budgets as specified.
@@ -91,8 +116,8 @@ figures.
   these bounds.
 * The two-lane tile's mutant 15 cannot change its comparison, but whether
   the sign-off command proves it equivalent depends on the machine's load:
-  proved in run 40 (27 of 30 caught), a survivor in runs 42 and 44 (26 of
-  30, as in release 2.1).
+  proved in runs 40 and 50 (27 of 30 caught), a survivor in runs 42, 44 and
+  46 (26 of 30, as in release 2.1).
 * Mutants stand at the bar at the top (26 of 30 in both configurations). No
   legal case was found for any survivor. Mutant 109's bounded search is
   undecided from its first bank write, and its miter fails on a bad input
@@ -115,6 +140,7 @@ CI; it runs at commit b51b007 (release 2.1).
 | 2.1 | 9574fa0 | test closure, no RTL or layout change | 28, 29 | SIGNOFF PASS at all four levels |
 | 1.2, 2.2 | 0a9f6aa | ECO 2: crossing release after a core reset; `reg_rst_n` at least 5 cycles | 32, 33 | SIGNOFF PASS at all four levels |
 | 1.3, 2.3 | c383a46 | ECO 3: reset request raised only after its echo has fallen; both tops laid out again | 39, 40 | SIGNOFF PASS at all four levels |
+| 1.4, 2.4 | d437beb | ECO 4: a register reset raises the core's reset request; both tops laid out again, with clock changes in the ECO stage | 48, 50 | SIGNOFF PASS at all four levels |
 
 ## Test command
 
@@ -126,11 +152,15 @@ CI runs `make ci`: in three lanes of up to four threads, the unit tests, the
 sign-off command's lock, design, bench, coverage and mutant checks on the
 patched copy, the bad inputs of ECO 1 and ECO 2, the crossing bench with its
 bad inputs (`make crossings`, `crossings-bad`, `crossings-fourstate`,
-`crossings-fourstate-bad`), the two-lane derivative's bench, synthesis and
-placement with the early sign-off and the equivalence proof, the checked
-bench, the accuracy targets, the proofs and the bad input of every own
-check. It ends with `ci: N passed, N failed`; at commit c8ee771 it passed 40
-of 40 steps in a clean clone in 17.3 minutes.
+`crossings-fourstate-bad`), the four-state reset run at the minimum reset
+lengths on the RTL and on the synthesized netlists of both configurations
+with its bad inputs (`make fourstate`, `fourstate-bad`, `fourstate-synth`,
+`fourstate-synth-bad` and their `-x2` forms), the two-lane derivative's
+bench, synthesis and placement with the early sign-off and the equivalence
+proof, the checked bench, the accuracy targets, the proofs and the bad input
+of every own check. It ends with `ci: N passed, N failed`; at commit d437beb
+it passed 45 of 45 steps in a clean clone in 23.5 minutes, on six cores
+beside a layout run.
 
 `make signoff` builds the one-lane levels to GDS from the patched copy, runs
 the sign-off command and the own checks (`make signoff-checks`), and fails if any
@@ -147,7 +177,7 @@ simulation and equivalence tools that `tools/README.rst` lists by step.
 ## Repository
 
 `rtl/` and `tb/` hold the RTL and top testbench of release 1.0, `eco/` and
-`derivative/` the patches of ECO 1 to ECO 3 and of the two-lane copy, `model/` and `tests/` the
+`derivative/` the patches of ECO 1 to ECO 4 and of the two-lane copy, `model/` and `tests/` the
 reference model, cases, unit tests, crossing bench, proofs and bound checks, `constraints/`
 and `flow/` the SDC and layout scripts, `scripts/` the own checks, `signoff/`
 and `designs/` the sign-off configurations and locked limits, `doc/` the
