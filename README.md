@@ -158,9 +158,9 @@ with its bad inputs (`make fourstate`, `fourstate-bad`, `fourstate-synth`,
 `fourstate-synth-bad` and their `-x2` forms), the two-lane derivative's
 bench, synthesis and placement with the early sign-off and the equivalence
 proof, the checked bench, the accuracy targets, the proofs and the bad input
-of every own check. It ends with `ci: N passed, N failed`; at commit d437beb
-it passed 45 of 45 steps in a clean clone in 23.5 minutes, on six cores
-beside a layout run.
+of every own check. It ends with `ci: N passed, N failed`; at commit 7727da7
+it passed 45 of 45 steps in a clean clone with an empty HOME in 14.8
+minutes.
 
 `make signoff` builds the one-lane levels to GDS from the patched copy, runs
 the sign-off command and the own checks (`make signoff-checks`), and fails if any
