@@ -249,7 +249,8 @@ Read while the counter changes               the read returns the value either b
 Read after a tone                            a tone is counted at most 16 ``reg_clk``
                                              cycles after its last output beat, and a
                                              dropped packet at most 16 cycles after the
-                                             beat that ended it
+                                             beat that ended it, except events that a
+                                             register reset loses (section 7.6)
 Counter at 0xFFFF                            further events leave it at 0xFFFF
 ============================================ ==============================================
 
@@ -339,7 +340,11 @@ Image transfer to the core                      abandoned, and the image of rese
                                                 sent once the crossing leaves reset, which is
                                                 at most 8 ``reg_clk`` cycles after
                                                 ``reg_rst_n`` rises
-Events on their way to the counters             lost, like the counts they would join
+Events on their way to the counters             lost, like the counts they would join, and
+                                                so are events raised until the core side of
+                                                the crossings leaves reset, at most
+                                                6 ``reg_clk`` + 8 ``clk`` cycles after
+                                                ``reg_rst_n`` rises
 Input and output streams                        continue. A packet in reception is received
                                                 to its end and processed (section 7.3), and
                                                 ``gram_tready`` is then low between packets
@@ -378,9 +383,16 @@ Release  Changes
 1.4, 2.4 a register reset also raises the core's reset request, which gives
          the reset logic known values from an unknown start; the register
          side of the crossings leaves reset at most 8 ``reg_clk`` cycles
-         after ``reg_rst_n`` rises. At power-up ``rst_n`` must fall before
-         ``reg_rst_n`` rises (Lethem-MINV Specification, sections 7.1
-         and 7.4)
+         after ``reg_rst_n`` rises. ``gram_tready`` opens at most 13
+         ``reg_clk`` cycles after ``rst_n`` rises, in place of 10, when
+         ``rst_n`` falls within 8 ``reg_clk`` cycles of a register reset's
+         end. Counter events raised until the core side of the crossings
+         leaves reset, at most 6 ``reg_clk`` + 8 ``clk`` cycles after
+         ``reg_rst_n`` rises, are lost, where before they were lost until
+         the core saw the register reset end, at most 3 ``reg_clk`` + 4
+         ``clk`` cycles after the rise (section 7.6). At power-up ``rst_n``
+         must fall before ``reg_rst_n`` rises (Lethem-MINV Specification,
+         sections 7.1 and 7.4)
 ======== ==================================================================
 
 Nothing else in the register map or at the streams changed in releases 1.1,

@@ -503,6 +503,14 @@ Top power at TT, one / two      163.6 / 210.1 mW     163.1 / 210.0 mW
 lanes
 Cells, all levels, one / two    234,192 / 320,403    234,420 / 320,442
 lanes
+``gram_tready`` after a core    at most 10 cycles    at most 13 cycles
+reset whose ``rst_n`` falls
+within 8 cycles of a register
+reset's end
+Counter events lost after a     raised up to         raised up to
+register reset's end            3 ``reg_clk`` + 4    6 ``reg_clk`` + 8 ``clk``
+                                ``clk`` cycles after cycles after the rise
+                                the rise
 Four-state simulation of the    ``gram_tready``      no control output
 synthesized top, both resets at unknown              unknown
 their minimum lengths

@@ -39,7 +39,8 @@ the request and the echo values, in either order of the two resets, provided
 ``rst_n`` has fallen before ``reg_rst_n`` rises (Lethem-MINV Specification,
 sections 7.1 and 7.4; Integration Notes, section 5.2). A core reset alone
 behaves as before, so the bounds of 10 and 13 ``reg_clk`` cycles to
-``gram_tready`` stand. After a register reset the crossings now leave reset
+``gram_tready`` stand; section 5 gives the two effects that a register
+reset has at the ports. After a register reset the crossings now leave reset
 through the request's handshake, the register side at most 8 ``reg_clk``
 cycles after ``reg_rst_n`` rises (Specification, section 7.1; Interface,
 section 7.6).
@@ -257,3 +258,44 @@ The final DEFs' SHA-256 sums:
     30691dc7e1492f9e9a9199823a78301a6f72929533d5bb153c7190a58998c5e7  minv
     e5107d2b440ae113c05e85cbb3aebc6f0e57fbd5bf4dc1038ab581d35d625fd7  minv_x2_tile
     478b48d208137cd77c586f16a7166b86e7fdb4dcba21163f82c3f30f6df83239  minv_x2
+
+5 Effects at the ports
+======================
+
+Two effects of ECO 4 at the ports were left out of the Interface's release
+history at release, and the register reset's outcomes did not state the
+second. Both follow from the handshake that a register reset now starts, and
+both were read from the reset block and the status crossing of releases 1.3
+and 1.4 (RTL with ECO 1 to ECO 3, and with ECO 4 too). No simulation was run
+for this section.
+
+A core reset whose ``rst_n`` falls while the echo of the register reset's
+request is still high stays pending until the echo has fallen, as after a
+core reset. The echo falls at most 6 ``reg_clk`` + 7 ``clk`` cycles after
+``reg_rst_n`` rises, so the bound of 13 ``reg_clk`` cycles to
+``gram_tready`` applies when ``rst_n`` falls within 8 cycles of that rise.
+In release 1.3 a register reset raised no request and the bound was 10.
+
+While ``core_cross_rst_n`` is low, the core side of the status crossing
+clears its five event stages and its two counts and takes no new event.
+After a register reset that signal now rises once the echo has fallen,
+where in release 1.3 it rose once the core saw the register reset end. Drop
+and pivot events raised in between are not counted.
+
+The bounds before and after ECO 4 are listed below.
+
+===================================== ========================== ==========================
+Effect after ``reg_rst_n`` rises      Releases 1.3 and 2.3       Releases 1.4 and 2.4
+===================================== ========================== ==========================
+``gram_tready`` after a core reset    at most 10 ``reg_clk``     at most 13 ``reg_clk``
+falling within 8 ``reg_clk`` cycles   cycles                     cycles
+Events lost until the core side of    3 ``reg_clk`` + 4 ``clk``  6 ``reg_clk`` + 8 ``clk``
+the crossings leaves reset, at most   cycles (16.3 ns)           cycles (32.6 ns)
+===================================== ========================== ==========================
+
+The Interface now gives both in its release history and the second in
+sections 7.2 and 7.6; the release notes list them among the figures that
+moved. Neither is checked by a project test. The crossing bench's reopen
+check runs only after core resets that follow core resets, and its status
+check counts the groups that the crossing forms, so an event dropped before
+it joins a group is not seen. Both remain open items.

@@ -75,7 +75,14 @@ inputs and record rows equal d437beb's) and 50 (two lanes, commit d437beb)
 built both configurations from empty build folders in clean clones with the
 release bars: SIGNOFF PASS at all four levels (tiles 28 checks passed, tops 30), with all nine own checks passing in each, and the final layouts byte for byte those of runs 45 and 49. `make handoff` and `make handoff-x2` then wrote 26
 of 26 views each, and their checks passed (record "ECO 4: the register reset
-gives the reset request its value").
+gives the reset request its value"). Two effects of ECO 4 at the ports
+were then added to the Interface's release history and to its outcomes of a
+register reset, with no change to any design or test file: a core reset
+whose `rst_n` falls within 8 `reg_clk` cycles of a register reset's end can
+take 13 `reg_clk` cycles to `gram_tready`, and counter events raised until
+the core side of the crossings leaves reset, at most 6 `reg_clk` + 8 `clk`
+cycles after `reg_rst_n` rises, are lost (Lethem-MINV Interface, sections
+7.2, 7.6 and 8; record "ECO 4", section 5).
 `signoff/pending` is empty. These items stay open.
 
 * The fault of row E1 needs a synchronizer that takes a change one edge
@@ -87,6 +94,12 @@ gives the reset request its value").
   (Lethem-MINV Specification, section 7.1) and were measured at most 7.91
   and 10.54 cycles over 48,000 random episodes with ECO 4 (7.89 and 10.60
   with ECO 3).
+* The two effects of ECO 4 at the ports after a register reset (13
+  `reg_clk` cycles to `gram_tready` after a core reset that follows it
+  closely, and events lost until the core side of the crossings leaves
+  reset) are derived from the RTL and checked by no project test. The
+  crossing bench's reopen check follows core resets only, and its status
+  check cannot see an event that is dropped before it joins a group.
 * The core's crossing leaves a core reset one `clk` edge after the last
   possible fall of the cut request (row E2). The tops' hold margins are
   +5.8 ps (one lane) and +5.4 ps (two lanes).
