@@ -1,6 +1,6 @@
-=====================================
+======================================
 Top rebuilt and signed off, frozen RTL
-=====================================
+======================================
 
 1 Run
 =====

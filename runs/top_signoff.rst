@@ -1,6 +1,6 @@
-==================
+===================
 Top sign-off, first
-==================
+===================
 
 1 Run
 =====
