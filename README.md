@@ -171,8 +171,8 @@ with its bad inputs (`make fourstate`, `fourstate-bad`, `fourstate-synth`,
 `fourstate-synth-bad` and their `-x2` forms), the two-lane derivative's
 bench, synthesis and placement with the early sign-off and the equivalence
 proof, the checked bench, the accuracy targets, the proofs and the bad input
-of every own check. It ends with `ci: N passed, N failed`; at commit 7727da7
-it passed 45 of 45 steps in a clean clone with an empty HOME in 14.8
+of every own check. It ends with `ci: N passed, N failed`; at commit d43124f
+it passed 45 of 45 steps in a clean clone with an empty HOME in about 15
 minutes.
 
 `make signoff` builds the one-lane levels to GDS from the patched copy, runs
